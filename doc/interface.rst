@@ -1,0 +1,416 @@
+Juneau-CFR engine interface
+===========================
+
+This page gives everything that can be seen at the ports and through the
+registers of ``cfr_engine``, in enough detail to verify the block from it. The
+processing itself (arithmetic, tracking, scheduling) is defined in the
+Juneau-CFR engine specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_cfr``
+     - in
+     - 1
+     -
+     - west
+     - sample clock, 1105.92 MHz
+   * - ``rst_cfr_n``
+     - in
+     - 1
+     - ``clk_cfr``
+     - west
+     - reset of the ``clk_cfr`` side, active low, at least 64 cycles
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - ``clk_cfr``
+     - west
+     - sample, I in bits 15:0 and Q in bits 31:16, Q1.15
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk_cfr``
+     - west
+     - sample valid; a sample with tvalid low is taken as zero
+   * - ``frame_symbol_strobe``
+     - in
+     - 1
+     - ``clk_cfr``
+     - west
+     - first sample of a symbol
+   * - ``frame_symbol_index``
+     - in
+     - 9
+     - ``clk_cfr``
+     - west
+     - symbol index in the frame, read with the strobe
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - west
+     - ring clock, 125 MHz, asynchronous to ``clk_cfr``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - west
+     - reset of the ring node, active low, at least 8 cycles
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - west
+     - ring byte valid
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - west
+     - ring byte
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - west
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - west
+     - scan chain inputs
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - ``clk_cfr``
+     - east
+     - sample out, same format as ``s_axis_tdata``
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk_cfr``
+     - east
+     - ``s_axis_tvalid`` delayed by L
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - east
+     - ring byte valid
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - east
+     - ring byte
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - east
+     - scan chain outputs, 0 in the RTL
+
+There is no ``tready``. Every input is registered at its pin and every output
+comes from a register at its pin.
+
+Sample stream
+-------------
+
+A sample presented at rising edge t of ``clk_cfr`` leaves after rising edge
+t + 84 (L = 84). ``m_axis_tvalid`` is ``s_axis_tvalid`` of that sample, and
+``m_axis_tdata`` is 0 when it is low. With the engine disabled (the state after
+reset) the output is the input delayed by L. Throughput is one sample every
+cycle, without exception.
+
+Frame timing
+------------
+
+``frame_symbol_index`` is read only in a cycle with ``frame_symbol_strobe``
+high. Strobes must be at least 128 cycles apart. A strobe that comes before
+the current symbol's programmed length ends that symbol early. A symbol that
+runs to its programmed length with no strobe ends there, and the samples that
+follow are idle (treated as uplink) until the next strobe.
+
+Ring
+----
+
+The ring runs through every instance from ``ring_in_*`` (west) to ``ring_out_*``
+(east), one byte each ``ring_clk`` cycle with a valid bit. Each node delays the
+ring by exactly two cycles: a byte at ``ring_in_*`` at rising edge t appears at
+``ring_out_*`` after rising edge t + 2, changed or not.
+
+A packet is an unbroken run of valid bytes. Packets are separated by at least
+one idle cycle. The first byte is the header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:4
+     - hop count
+   * - 3:0
+     - opcode
+
+Forwarding
+~~~~~~~~~~
+
+* A header with opcode RESP (0xA) is forwarded with its whole packet unchanged,
+  whatever the hop count.
+* Otherwise a node that receives a hop count other than 0 forwards the packet
+  with the hop count less one and every other byte unchanged.
+* A node that receives a hop count of 0 takes the packet.
+
+So the first node of a ring takes hop count 0, the second hop count 1, and so
+on, and the instances need no identity pins. A node forwards without checking
+the length of a packet it does not take.
+
+Packets taken
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Bytes
+     - Layout after the header
+     - At ``ring_out_*``
+   * - 0x1
+     - WRITE
+     - 7
+     - address 15:8, address 7:0, data 31:24, 23:16, 15:8, 7:0
+     - idle
+   * - 0x2
+     - READ
+     - 3
+     - address 15:8, address 7:0
+     - idle
+   * - 0x3
+     - STATUS
+     - 6
+     - five bytes of any value
+     - replaced by the response
+   * - other
+     -
+     -
+     -
+     - idle, packet error
+
+A STATUS packet is turned into a RESP packet as it passes: header 0x0A,
+then the status byte, then the read-data register, 31:24 first. Bytes of a
+STATUS packet beyond the sixth are absorbed (idle at ``ring_out_*``).
+
+A packet whose length does not match its opcode sets the packet-error flag. A
+WRITE or READ of the wrong length is dropped. A STATUS of the wrong length still
+answers in the bytes it has, with the flags as they were before the error.
+
+A WRITE or READ of the right length becomes a request, unless a request is
+pending, the synchronized busy or acknowledge is still high, or the ``clk_cfr``
+side is in reset. In those cases it is dropped and sets the request-dropped
+flag. A READ that becomes a request clears status bit 2 (read data valid).
+
+Status byte
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+     - Cleared by
+   * - 0
+     - pending
+     - a request is pending
+     - its completion or withdrawal
+   * - 1
+     - dropped
+     - a WRITE or READ was dropped, refused or withdrawn
+     - the status read that reports it, ring reset
+   * - 2
+     - rdvalid
+     - the read-data register holds the answer to the last READ
+     - the next accepted READ, ring reset
+   * - 3
+     - peaks
+     - a peak was dropped because every generator was busy
+     - the status read that reports it (through the clear handshake)
+   * - 4
+     - perror
+     - a packet of the wrong length or with an unknown opcode was taken
+     - the status read that reports it, ring reset
+   * - 5
+     - inreset
+     - the ``clk_cfr`` side is in reset
+     - live
+   * - 6
+     - open
+     - writes are open on the ``clk_cfr`` side
+     - live
+   * - 7
+     -
+     - 0
+     -
+
+A flag that is set in the same cycle as the read that clears it stays set.
+Status reads never wait for the ``clk_cfr`` side.
+
+Resets at the ring
+~~~~~~~~~~~~~~~~~~
+
+While ``ring_rst_n`` is low the node drives ``ring_out_valid`` low. After the
+release it takes a header only after an idle input cycle, so the rest of a
+packet that the reset cut is not forwarded, and the node after it never sees a
+header in the middle of a packet. A request that the ``clk_cfr`` side had taken
+before the ring reset is completed, and the node drops new WRITE and READ
+packets (bit 1) until that completes.
+
+Register map
+------------
+
+Addresses are 16 bits, words are 32 bits. Bits 15:12 select the space.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Space
+   * - 0x0000 to 0x0FFF
+     - configuration registers
+   * - 0x1000 to 0x11FF
+     - symbol map, entry = address 8:0
+   * - 0x2000 to 0x2FFF
+     - pulse taps, generator = address 11:8, tap = address 7:0; generator 15
+       writes every generator at once (broadcast)
+
+Reads of unused addresses return 0, and writes to them, or to read-only fields,
+have no effect. Tap addresses 129 to 255 are ordinary SRAM words that no pulse
+uses. Generator numbers from NUM_GEN to 14 read 0 and ignore writes; a read of
+generator 15 returns 0.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x000
+     - CTRL
+     - 0 enable
+     - 0
+     - 0 is bypass
+   * - 0x001
+     - FRAME
+     - 8:0 symbols per frame
+     - 0
+     - the prefetch wraps from this count to 0 (0 means 512)
+   * - 0x002
+     - LEN0
+     - 15:0 symbol length N, 27:16 prefix length P
+     - 0
+     - length pair for map entries with lsel = 0
+   * - 0x003
+     - LEN1
+     - as LEN0
+     - 0
+     - length pair for map entries with lsel = 1
+   * - 0x004
+     - WEIGHT_DL
+     - 8:0 prefix weight, 24:16 body weight
+     - 256, 256
+     - a written value over 256 is stored as 256
+   * - 0x005
+     - WEIGHT_UL
+     - 8:0 guard weight, 24:16 uplink weight
+     - 0, 0
+     - as WEIGHT_DL
+   * - 0x006
+     - POLICY
+     - 0 guard, 1 dmrs, 2 ssb, 3 act (1 scale, 0 drop), 15:8 scale
+     - 0x7
+     - which symbols are protected, and what happens to a pulse that would
+       reach one
+   * - 0x008 to 0x00F
+     - THRESH0 to THRESH7
+     - 14:0 threshold T
+     - 0x7FFF
+     - amplitude threshold of power step 0 to 7
+   * - 0x010
+     - FLAGS
+     - 0 pair
+     - 0
+     - an odd map write was refused; cleared by the read that returns it
+   * - 0x011
+     - INFO
+     - 7:0 NUM_GEN, 15:8 L
+     - read-only
+     -
+
+The host computes each threshold from the nominal threshold and the power step
+of its symbols, rounded to 15 bits.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A map commit and a tracker read at a strobe in the same cycle
+     - The tracker reads first and gets the old word. The commit lands in a
+       later cycle of the same open period.
+   * - A tap write or read and a generator that holds a pulse
+     - The access waits until that generator is free (every generator, for a
+       broadcast write). The pulse uses the old taps to its end.
+   * - A WRITE or READ while a request is pending
+     - Dropped at the node, status bit 1 set. The pending request goes on.
+   * - A READ of a register while a write waits for writes to open
+     - Dropped, as above. There is one request at a time.
+   * - A write that waits at the end of an open period
+     - It waits for the next open period.
+   * - A peak when every generator is busy
+     - The peak is dropped and status bit 3 is set.
+   * - A peak that would reach a protected symbol
+     - Dropped, or its error scaled by POLICY.scale, as POLICY.act says. Bit 3
+       is not set.
+   * - An odd map write without its even entry staged
+     - Refused, FLAGS.pair set.
+   * - A second even map write before the odd one
+     - Replaces the staged entry.
+   * - A STATUS read while a request is pending
+     - Answered at once, with bit 0 set.
+   * - A WRITE or READ while the ``clk_cfr`` side is in reset
+     - Refused, status bit 1 set. A request already pending and not yet
+       acknowledged is withdrawn, bit 1 set.
+   * - A WRITE or READ after a ring reset, before the ``clk_cfr`` side finishes a
+       request it took earlier
+     - Dropped, status bit 1 set, until the earlier request completes.
+
+Programming sequence
+--------------------
+
+After reset the engine is in bypass and writes are open. You program it in this
+order: LEN0, LEN1, FRAME, thresholds, weights, POLICY, the map in even and odd
+pairs, the taps (a broadcast write to generator 15 serves every generator),
+and CTRL.enable last. Each write is one WRITE packet. Poll the status byte
+until bit 0 is low before the next request. Processing starts at the first
+strobe after the enable lands. Later changes land only in uplink periods, while
+the engine is disabled, or while frame timing has stopped.
