@@ -210,10 +210,12 @@ Packets taken
 
 A STATUS packet is turned into a RESP packet as it passes: header 0x0A,
 then the status byte, then the read-data register, 31:24 first. Bytes of a
-STATUS packet beyond the sixth are absorbed (idle at ``ring_out_*``).
+STATUS packet beyond the sixth are absorbed (idle at ``ring_out_*``). The flags
+that the status byte reports are cleared as it is sent, so a STATUS packet cut
+after its header reports and clears nothing.
 
-A packet whose length does not match its opcode sets the packet-error flag. A
-WRITE or READ of the wrong length is dropped. A STATUS of the wrong length still
+A packet whose length does not match its opcode sets the packet-error flag
+(bit 4). A WRITE or READ of the wrong length is dropped and sets only bit 4. A STATUS of the wrong length still
 answers in the bytes it has, with the flags as they were before the error.
 
 A WRITE or READ of the right length becomes a request, unless a request is
@@ -270,8 +272,10 @@ Status reads never wait for the ``clk_cfr`` side.
 Resets at the ring
 ~~~~~~~~~~~~~~~~~~
 
-While ``ring_rst_n`` is low the node drives ``ring_out_valid`` low. After the
-release it takes a header only after an idle input cycle, so the rest of a
+The reset enters through a two-flop synchronizer. If ``ring_rst_n`` is sampled
+low at ring edges a to b - 1, ``ring_out_valid`` is low after edges a + 2 to
+b + 2, and the input byte sampled at edge b + 2 is the first one the node
+looks at. After the release it takes a header only after an idle input cycle, so the rest of a
 packet that the reset cut is not forwarded, and the node after it never sees a
 header in the middle of a packet. A request that the ``clk_cfr`` side had taken
 before the ring reset is completed, and the node drops new WRITE and READ
@@ -295,8 +299,9 @@ Addresses are 16 bits, words are 32 bits. Bits 15:12 select the space.
      - pulse taps, generator = address 11:8, tap = address 7:0; generator 15
        writes every generator at once (broadcast)
 
-Reads of unused addresses return 0, and writes to them, or to read-only fields,
-have no effect. Tap addresses 129 to 255 are ordinary SRAM words that no pulse
+Reads of unused addresses and of unused register bits return 0, and writes to
+them, or to read-only registers, have no effect. Every write, whatever its
+address, waits for writes to be open. A register read does not wait. Tap addresses 129 to 255 are ordinary SRAM words that no pulse
 uses. Generator numbers from NUM_GEN to 14 read 0 and ignore writes; a read of
 generator 15 returns 0.
 
@@ -356,7 +361,8 @@ Configuration registers
      - FLAGS
      - 0 pair
      - 0
-     - an odd map write was refused; cleared by the read that returns it
+     - read-only; an odd map write was refused; cleared by the read that
+       returns it
    * - 0x011
      - INFO
      - 7:0 NUM_GEN, 15:8 L

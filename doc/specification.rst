@@ -150,7 +150,8 @@ Tracking rules
 The rules below are applied to the sample of each cycle, in this order.
 
 #. While the engine is disabled (CTRL.enable = 0), ``active`` is 0 and strobes
-   are ignored.
+   are ignored by the tracker. They still close writes for two cycles (see
+   Writes and reads from the ring).
 #. A strobe while enabled sets ``prev_prot`` to prot(``cur``) if ``active``,
    else to 0, then sets ``pos`` = 0, ``cur`` = map[index], ``nxt`` =
    map[next index] and ``active`` = 1.
@@ -258,7 +259,7 @@ would reach a protected symbol and POLICY asks for scaling::
     w_eff = round(WEIGHT[region] * POLICY.scale, 8)   if near and POLICY.act = scale
     w_eff = WEIGHT[region]                             otherwise
 
-Because |x| > T for every peak, the exact g lies in (0, 1]; the clamp to 0
+Because |x| > T for every peak, the exact g lies in (0, 1); the clamp to 0
 catches the case where the approximation gives k >= 2^16. A peak with e = 0
 still takes a generator.
 
@@ -359,7 +360,8 @@ Besides the open rule:
   map;
 * a tap write or read to generator g waits until generator g holds no pulse,
   and a broadcast tap write waits until every generator is free;
-* a register read is answered at once, open or not.
+* a register read is answered at once, open or not, and every write, even
+  to an unused address, waits for writes to be open.
 
 A request that is waiting blocks the ring node from taking another (one request
 at a time). A write that is waiting at the end of an open period waits for the
@@ -479,7 +481,8 @@ the logic is in reset at edges a + 2 to b + 1.
 
 * The pipeline, the generators, the tracker and the scheduler are cleared, and
   the configuration registers return to their reset values, which put the
-  engine in bypass. The memories keep their contents.
+  engine in bypass. The dropped-peaks level, FLAGS and the map staging are
+  cleared. The memories keep their contents.
 * Samples presented at edges a + 2 to b + 1 are discarded. The first sample
   taken is the one presented at edge b + 2.
 * ``m_axis_tvalid`` and ``m_axis_tdata`` are 0 after every edge from a + 2 until
