@@ -1,0 +1,79 @@
+// Pulse scheduler
+
+module cfr_sched #(
+  parameter int NUM_GEN = 6
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     peak_c12,
+  input  logic                     near_c12,
+  input  logic                     open_c12,
+  input  logic [31:0]              error,
+  input  logic                     cfg_pol_scale,
+  output logic [NUM_GEN-1:0]       gen_start_q,
+  output logic [NUM_GEN-1:0][31:0] gen_error_q,
+  output logic                     peak_dropped,
+  output logic                     open_sched
+);
+
+  logic                    accept;
+  logic                    granted;
+  logic [NUM_GEN-1:0]      grant;
+  logic [NUM_GEN-1:0]      free_q;
+  logic [NUM_GEN-1:0][7:0] busy_count;
+
+  // Accept the peak unless POLICY drops pulses near protected symbols
+  assign accept = peak_c12 && !(near_c12 && !cfg_pol_scale);
+
+  // Grant the lowest free generator
+  always_comb begin
+    grant = '0;
+    granted = 1'b0;
+    for (int g = 0; g < NUM_GEN; g++) begin
+      if (accept && free_q[g] && !granted) begin
+        grant[g] = 1'b1;
+        granted = 1'b1;
+      end
+    end
+  end
+
+  // Keep each generator busy for the peaks of the next 128 samples
+  for (genvar g = 0; g < NUM_GEN; g++) begin : generator
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        busy_count[g] <= '0;
+        free_q[g] <= 1'b1;
+      end
+      else if (grant[g]) begin
+        busy_count[g] <= 8'd128;
+        free_q[g] <= 1'b0;
+      end
+      else if (busy_count[g] != 8'd0) begin
+        busy_count[g] <= busy_count[g] - 8'd1;
+        free_q[g] <= busy_count[g] == 8'd1;
+      end
+    end
+
+    // cycle 13: one copy of error and start per generator
+    always_ff @(posedge clk) begin
+      if (grant[g]) begin
+        gen_error_q[g] <= error;
+      end
+    end
+  end
+
+  // cycle 13: start strobes, drop pulse and open tag
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gen_start_q <= '0;
+      peak_dropped <= 1'b0;
+      open_sched <= 1'b1;
+    end
+    else begin
+      gen_start_q <= grant;
+      peak_dropped <= accept && !granted;
+      open_sched <= open_c12;
+    end
+  end
+
+endmodule
