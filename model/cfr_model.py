@@ -4,6 +4,7 @@ import math
 from bisect import bisect_left
 
 LATENCY = 84
+SCHEDULER_STAGE = 13
 NUM_GEN = 6
 TAPS = 129
 INFO_WORD = NUM_GEN | (LATENCY << 8)
@@ -190,7 +191,7 @@ class Timing:
     """
 
     def __init__(self, ring_sync=2, cfr_sync=2, req_delay=0, perform_delay=1,
-                 ack_delay=0, sched_stage=13, drain=2, phase_shift=0):
+                 ack_delay=0, sched_stage=SCHEDULER_STAGE, drain=2, phase_shift=0):
         self.ring_sync = ring_sync
         self.cfr_sync = cfr_sync
         self.req_delay = req_delay

@@ -40,6 +40,10 @@ def map_entry(kind=DOWNLINK, cls=DATA, step=0, lsel=0, extra=0):
     return kind | cls << 2 | step << 4 | lsel << 7 | extra << 8
 
 
+def tap_word(hi, hq):
+    return (hi & 0xFFF) | (hq & 0xFFF) << 16
+
+
 def tap_address(gen, tap):
     return TAP_BASE | gen << 8 | tap
 
@@ -215,8 +219,8 @@ class Case:
     def read(self, addr, at=None, gap=7):
         return self.packet([0x02, addr >> 8, addr & 0xFF], at, gap)
 
-    def status(self, at=None, gap=1, **expect):
-        filler = [self.rng.getrandbits(8) for _ in range(5)]
+    def status(self, at=None, gap=1, length=6, **expect):
+        filler = [self.rng.getrandbits(8) for _ in range(length - 1)]
         start = self.packet([0x03] + filler, at, gap)
         self.statuses.append((start, expect))
         return start
@@ -350,10 +354,11 @@ def check_scenario(case, results, ring_mask):
             if not hits or not first <= hits[0] < last:
                 raise Failure("%s: write 0x%04x = 0x%x landed at %s, expected in [%d, %d) (%r)"
                               % (case.name, addr, value, hits, first, last, timing))
-    for first, last in case.saturations:
+    for first, last, limit in case.saturations:
         values = [base.out_data[u] for u in range(first, last)]
-        if not any(value & 0xFFFF in (0x7FFF, 0x8000) or value >> 16 in (0x7FFF, 0x8000) for value in values):
-            raise Failure("%s: no saturated sample in [%d, %d)" % (case.name, first, last))
+        for part, shift in (("I", 0), ("Q", 16)):
+            if not any((value >> shift) & 0xFFFF == limit for value in values):
+                raise Failure("%s: no %s part saturated to %04x in [%d, %d)" % (case.name, part, limit, first, last))
     outcomes = {}
     errors = {}
     for n, outcome, error_i, error_q in base.peaks:
@@ -484,6 +489,33 @@ def exact_power(power):
     raise ValueError("no pair for %d" % power)
 
 
+def scaled_error(i, q, thresh, flip=0):
+    """(eI', eQ') of a peak, with the given bits of T * y1 inverted."""
+    y1, shift = model.inverse_root(i * i + q * q)
+    k = model.round_shift((thresh * y1) ^ flip, 15 - shift)
+    g = 2 ** 16 - k if k < 2 ** 16 else 0
+    return model.round_shift(i * g, 16), model.round_shift(q * g, 16)
+
+
+def below_tie(value, bits=16):
+    """Distance from value up to the next rounding tie of round(value, bits)."""
+    size = 1 << bits
+    return size - (value + (size >> 1) - int(value < 0)) % size
+
+
+def edge_peaks(rng, thresh, count, accept, smallest, largest):
+    """Peaks (I, Q) above thresh and within [smallest, largest] in magnitude that accept() takes."""
+    found = []
+    while len(found) < count:
+        magnitude = rng.uniform(smallest, largest)
+        angle = rng.uniform(0, 2 * math.pi)
+        i = round(magnitude * math.cos(angle))
+        q = round(magnitude * math.sin(angle))
+        if i * i + q * q > thresh * thresh and accept(i, q) and (i, q) not in found:
+            found.append((i, q))
+    return found
+
+
 def polar(magnitude, angle):
     value = magnitude * FULL_SCALE * complex(math.cos(angle), math.sin(angle))
     return model.round_real(value.real), model.round_real(value.imag)
@@ -550,51 +582,98 @@ def case_thresholds():
         c.expect_peak(last, "pulse")
         c.expect_peak(symbol_b.start, "none")
 
-        # Saturate the next symbol with a large pulse
-        center = frame[5].end - 4
-        for offset, value in zip(range(-3, 4), (9000, 18000, 26000, 30000, 26000, 18000, 9000)):
-            c.set_exact(center + offset, -sign * value, 0)
+        # Saturate I and Q of the next symbol with a large pulse at 45 degrees
+        center = frame[5].end - 2
+        for offset, value in zip(range(-3, 2), (9000, 18000, 26000, 30000, 26000)):
+            part = model.round_real(value / math.sqrt(2))
+            c.set_exact(center + offset, -sign * part, -sign * part)
         for offset in range(12):
-            c.set_exact(frame[6].start + offset, sign * 24000, 0)
+            if offset & 1:
+                c.set_exact(frame[6].start + offset, 0, sign * 26000)
+            else:
+                c.set_exact(frame[6].start + offset, sign * 26000, 0)
         c.expect_peak(center, "pulse")
-        c.saturations.append((frame[6].start + model.LATENCY, frame[6].start + 8 + model.LATENCY))
+        c.saturations.append((frame[6].start + model.LATENCY, frame[6].start + 8 + model.LATENCY,
+                              0x7FFF if sign > 0 else 0x8000))
     return c
 
 
 @case
 def case_isolated():
     c = Case("isolated", 30000, seed=103)
-    layout = [map_entry(lsel=1)] + [PLAIN] * 6 + [map_entry(UPLINK)]
-    thresholds = {0: thresh(0.5)}
+    layout = [map_entry(lsel=1)] + [PLAIN] * 3 + [map_entry(step=1)] + [PLAIN] * 2 + [map_entry(UPLINK)]
+    thresholds = {0: thresh(0.5), 1: 150}
     start = c.boot(standard_registers(8, thresholds), layout, pulse_taps(0.008))
     c.noise(100, start - 100, 0.05)
-    placed = c.symbols(start, list(range(8)) * 4 + [0], layout)
-    c.traffic(placed, {0: 0.01})
+    placed = c.symbols(start, list(range(8)) * 4 + [0, 1], layout)
+    c.traffic(placed, {0: 0.01, 1: 0.0005})
     frames = split_frames(placed, 8)
     peaks = []
 
+    # Put eQ' and eI' of large peaks just below a rounding tie
+    search = random.Random(1103)
+    ts = thresholds[0]
+
+    def near_tie(part):
+        def accept(i, q):
+            gain = model.peak_gain(i * i + q * q, ts)
+            return below_tie((q if part == "Q" else i) * gain) <= 512
+        return accept
+
+    edges = (edge_peaks(search, ts, 6, near_tie("Q"), 17000, 31000)
+             + edge_peaks(search, ts, 2, near_tie("I"), 17000, 31000))
+    for number, value in enumerate(edges):
+        n = frames[number // 2][6].start + (60 if number & 1 == 0 else 190)
+        c.set_exact(n, *value)
+        peaks.append(n)
+
+    # Place small peaks whose error depends on bit 7 of T * y1
+    ts = thresholds[1]
+
+    def ratio_bit(i, q):
+        return scaled_error(i, q, ts, 0x80) != scaled_error(i, q, ts)
+
+    for number, value in enumerate(edge_peaks(search, ts, 8, ratio_bit, 155, 511)):
+        n = frames[number // 2][4].start + (60 if number & 1 == 0 else 190)
+        c.set_exact(n, *value)
+        peaks.append(n)
+    for n in peaks:
+        c.expect_peak(n, "pulse")
+
     # Send one isolated peak
-    peaks.append(frames[0][2].start + 60)
+    bumps = [frames[0][2].start + 60]
 
     # Overlap two pulses
-    peaks += [frames[1][1].start + 100, frames[1][1].start + 140]
+    bumps += [frames[1][1].start + 100, frames[1][1].start + 140]
 
     # Drop tvalid next to a peak and inside its pulse
     n = frames[2][3].start + 50
-    peaks.append(n)
+    bumps.append(n)
     c.tvalid_gap(n + 1, 1)
     c.tvalid_gap(n + 20, 3)
     c.tvalid_gap(n - 30, 2)
 
     # Add a mostly imaginary peak
-    peaks.append(frames[3][5].start + 128)
-    for n in peaks[:-1]:
+    bumps.append(frames[3][5].start + 128)
+    for n in bumps[:-1]:
         c.bump(n, 0.7 * complex(math.cos(n), math.sin(n)))
-    c.bump(peaks[-1], 0.1 + 0.68j)
-    for n in peaks:
+    c.bump(bumps[-1], 0.1 + 0.68j)
+    for n in bumps:
         c.expect_peak(n, "pulse")
-    c.expect_peak(peaks[0], 0)
-    c.expect_peak(peaks[2], 1)
+    c.expect_peak(bumps[0], 0)
+    c.expect_peak(bumps[2], 1)
+    peaks += bumps
+
+    # Stop the strobes after a LEN0 symbol, so that it runs to its length and the samples after it are idle
+    last = placed[-1]
+    c.noise(last.end, 400, 0.01)
+    c.bump(last.end - 20, 0.7j)
+    c.expect_peak(last.end - 20, "pulse")
+    c.bump(last.end + 40, -0.7)
+    c.expect_peak(last.end + 40, "none")
+    c.status(at=c.at_cycle(last.start + 60), open=0)
+    c.status(at=c.at_cycle(last.end + 60), open=1)
+    peaks += [last.end - 20, last.end + 40]
     for _ in range(40):
         t = c.rng.randrange(start, c.cycles - 200)
         if all(abs(t - n) > 4 for n in peaks):
@@ -660,13 +739,18 @@ def case_protect():
 
 @case
 def case_burst():
-    c = Case("burst", 27000, seed=105)
+    c = Case("burst", 29100, seed=105)
     layout = [map_entry(lsel=1), PLAIN, map_entry(step=1), PLAIN, PLAIN, map_entry(cls=DMRS),
               PLAIN, map_entry(UPLINK)]
     thresholds = {0: thresh(0.5), 1: thresh(0.12)}
-    start = c.boot(standard_registers(8, thresholds, weight_dl=(0, 256)), layout, pulse_taps(0.004))
+
+    # Give the pulse nonzero end taps, so that the first and last products show at the output
+    taps = pulse_taps(0.004)
+    taps[0] = tap_word(-300, 200)
+    taps[model.TAPS - 1] = tap_word(350, -250)
+    start = c.boot(standard_registers(8, thresholds, weight_dl=(0, 256)), layout, taps)
     c.noise(100, start - 100, 0.05)
-    placed = c.symbols(start, list(range(8)) * 3 + [0], layout)
+    placed = c.symbols(start, list(range(8)) * 4 + [0], layout)
     c.traffic(placed, {0: 0.01, 1: 0.01})
     frames = split_frames(placed, 8)
 
@@ -698,6 +782,22 @@ def case_burst():
     spike(frames[2][5].start + 100, "policy")
     c.wait_cycle(frames[2][7].start)
     c.status(peaks=0)
+
+    # Restart every generator 129 samples after its start, inside a train of peaks two samples apart
+    base = frames[3][3].start + 20
+    for j in range(64):
+        spike(base + 2 * j, j if j < 6 else "busy")
+    for j in range(6):
+        spike(base + 129 + 2 * j, j)
+    for j in range(40):
+        spike(base + 141 + 2 * j, "busy")
+
+    # Poll with short STATUS packets while the drops go on, so that one lands inside the clear handshake
+    first_drop = c.ring_after(base + 12 + model.SCHEDULER_STAGE)
+    c.status(at=first_drop + 6, gap=2, length=2, peaks=1)
+    c.status(gap=2, length=2, peaks=0)
+    for _ in range(4):
+        c.status(gap=2, length=2)
     return c
 
 
