@@ -94,3 +94,122 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Continuous integration
+# The sign-off tool's function checks and the flow through placement are independent, so
+# `make -j 2 ci` runs them side by side: the tool with 4 cores, OpenROAD with 8.
+.PHONY: ci ci-function ci-model ci-cases
+
+ci: ci-model ci-cases ci-function ci-flow early
+	@echo "ci: all checks passed"
+
+ci-model:
+	$(PYTHON) model/check_model.py
+
+# Regenerate the cases and compare them with the committed ones.
+ci-cases:
+	@rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r -q tests/cases build/cases
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 4
+
+# Back end
+# Stages from scan stitching to the streamed layout, each reading the database of the one before.
+.PHONY: scan cts groute droute eco final signoff
+
+scan: $(BUILD)/3_scan.odb
+cts: $(BUILD)/4_cts.odb
+groute: $(BUILD)/5_1_groute.odb
+droute: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
+final: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+
+$(BUILD)/scan.inputs: $(COMMON) flow/scan.tcl $(SDC) $(BUILD)/3_detail.odb FORCE
+	$(stamp)
+
+$(BUILD)/3_scan.odb: $(BUILD)/scan.inputs
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+	@cat $(BUILD)/3_scan.rpt
+
+# Project checks
+.PHONY: stage-balance four-state lint check-vt
+
+stage-balance: $(BUILD)/3_detail.odb
+	scripts/stage_balance.tcl $(BUILD)/3_detail.odb
+
+four-state:
+	scripts/four_state_sim
+
+lint:
+	verilator --lint-only -Wall --top-module $(DESIGN) tb/lint.vlt tb/models/ICGx1_ASAP7_75t_L.v \
+		-f rtl/macro_models/files.f -f rtl/files.f
+
+check-vt: $(BUILD)/3_detail.odb
+	scripts/check_vt $(BUILD)/3_detail.odb
+
+$(BUILD)/cts.inputs: $(COMMON) flow/cts.tcl $(SDC) $(BUILD)/3_scan.odb FORCE
+	$(stamp)
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.inputs
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+	@cat $(BUILD)/4_cts.rpt
+
+$(BUILD)/groute.inputs: $(COMMON) flow/groute.tcl $(SDC) $(BUILD)/4_cts.odb FORCE
+	$(stamp)
+
+$(BUILD)/5_1_groute.odb: $(BUILD)/groute.inputs
+	$(call run_stage,groute,$(OPENROAD) flow/groute.tcl)
+	@cat $(BUILD)/5_1_groute.rpt
+
+$(BUILD)/droute.inputs: $(COMMON) flow/droute.tcl $(SDC) $(BUILD)/5_1_groute.odb FORCE
+	$(stamp)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/droute.inputs
+	$(call run_stage,droute,$(OPENROAD) flow/droute.tcl)
+	@cat $(BUILD)/5_2_route.rpt
+
+$(BUILD)/eco.inputs: $(COMMON) flow/eco.tcl $(SDC) $(BUILD)/5_2_route.odb FORCE
+	$(stamp)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.inputs
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD)/5_3_eco.rpt
+
+$(BUILD)/final.inputs: $(COMMON) flow/final.tcl flow/stream_gds.py $(SDC) $(BUILD)/5_3_eco.odb FORCE
+	$(stamp)
+
+$(BUILD)/6_final.gds: $(BUILD)/final.inputs
+	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+	@cat $(BUILD)/6_final.rpt
+
+$(BUILD)/final_image.inputs: $(COMMON) flow/final_image.tcl $(BUILD)/6_final.gds FORCE
+	$(stamp)
+
+$(BUILD)/6_final.png: $(BUILD)/final_image.inputs
+	$(call run_stage,final-image,QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 8 flow/final_image.tcl)
+
+# Sign-off
+# Every check runs even when one before it fails, and the target fails if any did.
+define signoff_check
+	echo "$(1): running, log in $(LOGS)/signoff_$(1).log"; \
+	if $(2) > $(LOGS)/signoff_$(1).log 2>&1; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	echo "$(1): $$result"; \
+	printf '%-16s %-5s %s\n' $(1) $$result "$$(tail -n 1 $(LOGS)/signoff_$(1).log)" >> $(BUILD)/signoff_summary.txt;
+endef
+
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+	@failed=0; \
+	mkdir -p $(LOGS); \
+	rm -f $(BUILD)/signoff_summary.txt; \
+	$(call signoff_check,signoff,signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j 8 --out build/signoff/$(notdir $(BUILD))) \
+	$(call signoff_check,check_floorplan,scripts/check_floorplan $(BUILD)/1_floorplan.odb $(BUILD)/3_detail.odb) \
+	$(call signoff_check,scan_shift_sim,scripts/scan_shift_sim $(BUILD)/6_final.v $(BUILD)/scan_chains.tsv $(BUILD)/scan_sim) \
+	$(call signoff_check,port_skew,scripts/port_skew $(BUILD)/6_final.odb $(BUILD)/6_final.spef) \
+	$(call signoff_check,stage_balance,scripts/stage_balance.tcl $(BUILD)/6_final.odb $(BUILD)/6_final.spef) \
+	$(call signoff_check,check_vt,scripts/check_vt $(BUILD)/6_final.odb) \
+	$(call signoff_check,four_state_sim,scripts/four_state_sim) \
+	cat $(BUILD)/signoff_summary.txt; \
+	echo "signoff: $$failed failed"; \
+	exit $$failed

@@ -128,7 +128,7 @@ Sample stream
 -------------
 
 A sample presented at rising edge t of ``clk_cfr`` leaves after rising edge
-t + 84 (L = 84). ``m_axis_tvalid`` is ``s_axis_tvalid`` of that sample, and
+t + 90 (L = 90). ``m_axis_tvalid`` is ``s_axis_tvalid`` of that sample, and
 ``m_axis_tdata`` is 0 when it is low. With the engine disabled (the state after
 reset) the output is the input delayed by L. Throughput is one sample every
 cycle, without exception.

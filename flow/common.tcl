@@ -173,3 +173,121 @@ proc report_placement {path} {
     close $report
     puts [exec cat $path]
 }
+
+# Read the cell and macro views of every analysis corner
+# The macros have one typical view, which stands for every corner.
+proc read_corner_libraries {} {
+    global lib_dir vt_flavors cell_groups analysis_corners macro_masters
+    suppress_message STA 1212
+    define_corners {*}$analysis_corners
+    foreach corner $analysis_corners {
+        foreach flavor $vt_flavors {
+            foreach group $cell_groups {
+                read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_*.lib*]] end]
+            }
+        }
+        foreach master $macro_masters {
+            read_liberty -corner $corner $lib_dir/$master.lib
+        }
+    }
+}
+
+# Append setup and hold slack at each corner to a report
+proc report_corner_timing {path} {
+    global analysis_corners
+    set report [open $path a]
+    foreach corner $analysis_corners {
+        foreach {check side} {setup max hold min} {
+            puts $report [format "%-28s WNS %8.1f ps  TNS %10.1f ps" "$check at $corner" \
+                [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
+        }
+    }
+    puts $report [format "%-28s setup %d  hold %d" "violating endpoints" \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+    close $report
+    puts [exec cat $path]
+}
+
+# Find the clock port that reaches a clock pin through buffers and clock gates
+proc clock_source {iterm} {
+    while 1 {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set iterm ""
+        foreach input {CLK A} {
+            if {[set found [$inst findITerm $input]] ne "NULL"} {
+                set iterm $found
+                break
+            }
+        }
+        if {$iterm eq ""} {
+            return ""
+        }
+    }
+}
+
+# Count the markers that a tool left in one category of the block
+proc marker_count {category_name} {
+    set category [[ord::get_db_block] findMarkerCategory $category_name]
+    if {$category eq "NULL"} {
+        return 0
+    }
+    return [$category getMarkerCount]
+}
+
+# Write cell counts and utilization of a filled layout, leaving fill out
+proc report_filled_placement {path} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set counts [dict create cells 0 fill 0 taps 0 macros 0]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        switch -glob -- [$master getType] {
+            BLOCK* {
+                dict incr counts macros
+            }
+            CORE_SPACER {
+                dict incr counts fill
+                continue
+            }
+            CORE_WELLTAP {
+                dict incr counts taps
+            }
+            default {
+                if {[string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
+                    dict incr counts fill
+                    continue
+                }
+                dict incr counts cells
+            }
+        }
+        set used [expr {$used + $area}]
+    }
+    set core [$block getCoreArea]
+    set report [open $path w]
+    dict for {key value} $counts {
+        puts $report [format "%-28s %d" $key $value]
+    }
+    puts $report [format "%-28s %.1f%%" "utilization" [expr {100.0 * $used * $dbu * $dbu / ([$core dx] * double([$core dy]))}]]
+    close $report
+}

@@ -15,6 +15,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# Repair setup before legalization, while cells can still move freely
+repair_timing -setup -repair_tns 20 -verbose
+
 # Connect the new cells' supplies
 # Their rails join the grid only once they are legalized, so only the nets are checked here.
 global_connect

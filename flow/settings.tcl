@@ -34,10 +34,11 @@ set port_load_ff 5.0
 set slvt_share_max 0.25
 
 # Aim ABC at the logic budget of a scan-flop stage at SS: the period less setup
-# uncertainty (27), SDFHx1 clock-to-Q (81) and setup (30), and 35 ps for skew,
-# then undo the 5% late derate that sign-off puts on every cell.
+# uncertainty (27), SDFHx1 clock-to-Q (81) and setup (30), 35 ps for skew and
+# 120 ps for the wires of the strip, which the first placed run measured at 100
+# to 150 ps a stage, then undo the 5% late derate that sign-off puts on every cell.
 set clk_cfr_period_ps 904.2
-set abc_delay_ps [expr {round(($clk_cfr_period_ps - 27 - 81 - 30 - 35) / 1.05)}]
+set abc_delay_ps [expr {round(($clk_cfr_period_ps - 27 - 81 - 30 - 35 - 120) / 1.05)}]
 
 # Scan
 set scan_enable_port scan_en
@@ -100,3 +101,56 @@ set place_density 0.64
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
+
+# Scan stitching
+# Chains 0 to 6 take clk_cfr, chain 7 ring_clk.
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_clocks {clk_cfr clk_cfr clk_cfr clk_cfr clk_cfr clk_cfr clk_cfr ring_clk}
+set synchronizer_first_stage {*meta*}
+
+# Clock tree
+# Each clock runs from its pin to the middle of its registers' span, then splits into mirrored
+# arms that branch in two at every level, so that every band's tap sees the same wire and buffers.
+set tree_clocks {clk_cfr ring_clk}
+set clock_band_width 38.0
+set clock_feed_spacing 50.0
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_tolerance_ps 12
+set balance_rounds 8
+set clock_wire_layer M5
+
+# Route clock nets from the tree on over M5 to M7, so that the trunk runs on M6 east-west and M5
+# north-south and leaves M2 to M4 to the signals under and beside the macros.
+set clock_routing_layers M5-M7
+
+# Corners and repair
+# The fast corner joins the slow one from the clock tree on, so that hold is repaired at both.
+set analysis_corners {SS FF}
+set hold_margin_ps 10
+set repair_setup_margin_ps 0
+
+# Routing
+set routing_adjustment 0.25
+set filler_cells {
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# ECO
+# Past this many failing endpoints the misses go back to placement, since an ECO would rebuild
+# most of the routing.
+set eco_max_endpoints 200
+
+# Stream
+# The SRAM abstracts have no layout, so their cells stay empty in the GDS.
+set gds_allow_empty {fake.*}
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+
+# Port registers must lie within this of their clock's mean arrival at every corner.
+set port_skew_limit_ps 30

@@ -3,8 +3,8 @@
 import math
 from bisect import bisect_left
 
-LATENCY = 84
-SCHEDULER_STAGE = 13
+LATENCY = 90
+SCHEDULER_STAGE = 17
 NUM_GEN = 6
 TAPS = 129
 INFO_WORD = NUM_GEN | (LATENCY << 8)
@@ -191,7 +191,7 @@ class Timing:
     """
 
     def __init__(self, ring_sync=2, cfr_sync=2, req_delay=0, perform_delay=1,
-                 ack_delay=0, sched_stage=SCHEDULER_STAGE, drain=2, phase_shift=0):
+                 ack_delay=0, sched_stage=SCHEDULER_STAGE, drain=4, phase_shift=0):
         self.ring_sync = ring_sync
         self.cfr_sync = cfr_sync
         self.req_delay = req_delay
@@ -208,13 +208,13 @@ class Timing:
 TIMING_SWEEP = [
     Timing(),
     Timing(ring_sync=3, cfr_sync=4, req_delay=1, perform_delay=3, ack_delay=1,
-           sched_stage=15, drain=4),
+           sched_stage=19, drain=4),
     Timing(ring_sync=3, cfr_sync=2, req_delay=0, perform_delay=2, ack_delay=1,
-           sched_stage=12, drain=3, phase_shift=-15000),
+           sched_stage=16, drain=3, phase_shift=-15000),
     Timing(ring_sync=2, cfr_sync=3, req_delay=1, perform_delay=1, ack_delay=0,
-           sched_stage=14, drain=2, phase_shift=15000),
+           sched_stage=18, drain=2, phase_shift=15000),
     Timing(ring_sync=2, cfr_sync=4, req_delay=1, perform_delay=3, ack_delay=0,
-           sched_stage=11, drain=4, phase_shift=30000),
+           sched_stage=15, drain=4, phase_shift=30000),
 ]
 
 

@@ -114,10 +114,10 @@ for t in range(100, 3000):
 result = model.simulate(stim)
 expected = [stim.data[u - model.LATENCY] if u - model.LATENCY >= 102 and stim.valid[u - model.LATENCY] else 0
             for u in range(3000)]
-check("bypass output is the input delayed by 84",
+check("bypass output is the input delayed by 90",
       all(result.out_data[u] == expected[u] for u in range(2, 3000)))
-check("outputs 0 until edge 185 after power-up",
-      all(result.out_data[u] == 0 and not result.out_valid[u] for u in range(2, 186)))
+check("outputs 0 until edge 191 after power-up",
+      all(result.out_data[u] == 0 and not result.out_valid[u] for u in range(2, 192)))
 
 # Single peak with an impulse pulse and a large tap four samples early
 stim = stimulus(4000)

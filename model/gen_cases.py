@@ -378,8 +378,8 @@ def check_scenario(case, results, ring_mask):
             raise Failure("%s: peak at %d gave %r, expected %r" % (case.name, n, got, outcome))
 
 
-def write_case(case, result, ring_mask):
-    folder = os.path.join(CASE_DIR, case.name)
+def write_case(case, result, ring_mask, case_dir=CASE_DIR):
+    folder = os.path.join(case_dir, case.name)
     os.makedirs(folder, exist_ok=True)
     stim = case.stim
 
@@ -435,6 +435,7 @@ def case(function):
 def main():
     parser = argparse.ArgumentParser(description="Write the cfr_engine test cases.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", default=CASE_DIR, help="folder to write the cases into")
     args = parser.parse_args()
     names = args.names or list(CASES)
     for name in names:
@@ -442,7 +443,7 @@ def main():
         built = CASES[name]()
         built.finish()
         result, ring_mask = run_case(built)
-        write_case(built, result, ring_mask)
+        write_case(built, result, ring_mask, args.out)
         print(summary(built, result, ring_mask), flush=True)
 
 

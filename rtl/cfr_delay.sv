@@ -11,8 +11,8 @@ module cfr_delay (
   output logic        out_gate
 );
 
-  // A sample is written at its cycle 3 and read at its cycle 82, so the output register holds it at cycle 84
-  localparam int DEPTH = 79;
+  // A sample is written at its cycle 3 and read at its cycle 87, so the output register holds it at cycle 90
+  localparam int DEPTH = 84;
 
   logic [6:0]  write_pointer;
   logic [6:0]  read_pointer;
@@ -59,7 +59,7 @@ module cfr_delay (
     .read_data     (read_data)
   );
 
-  // cycle 83 of the sample: masked delay line output
+  // cycle 88 of the sample: masked delay line output
   always_ff @(posedge clk) begin
     if (filled) begin
       out_sample <= read_data[31:0];

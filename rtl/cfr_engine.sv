@@ -22,7 +22,7 @@ module cfr_engine #(
   output logic [7:0]  scan_out
 );
 
-  localparam int LATENCY = 84;
+  localparam int LATENCY = 90;
 
   logic                     rst_cfr;
   logic                     rst_ring;
@@ -83,12 +83,13 @@ module cfr_engine #(
   logic                     strobe_recent;
 
   logic [31:0]              power_c2;
+  logic [31:0]              power_c3;
   logic [14:0]              threshold_c3;
-  logic [11:2]              speculation;
-  logic                     peak_c12;
-  logic                     near_c12;
-  logic                     open_c12;
-  logic [31:0]              error;
+  logic [16:2]              speculation;
+  logic                     peak_c16;
+  logic                     near_c16;
+  logic                     open_c16;
+  logic [31:0]              error_c17;
   logic [NUM_GEN-1:0]       gen_start_q;
   logic [NUM_GEN-1:0][31:0] gen_error_q;
   logic                     peak_dropped;
@@ -108,6 +109,7 @@ module cfr_engine #(
   logic                     delayed_valid;
   logic                     delayed_gate;
   logic [31:0]              result;
+  logic                     result_valid;
 
   // Resets
   cfr_reset_sync u_rst_cfr (
@@ -275,11 +277,12 @@ module cfr_engine #(
     .open_c2      (tag_open),
     .cfg_thresh   (cfg_thresh),
     .power_c2     (power_c2),
+    .power_c3     (power_c3),
     .threshold_c3 (threshold_c3),
     .speculation  (speculation),
-    .peak_c12     (peak_c12),
-    .near_c12     (near_c12),
-    .open_c12     (open_c12)
+    .peak_c16     (peak_c16),
+    .near_c16     (near_c16),
+    .open_c16     (open_c16)
   );
 
   cfr_error u_error (
@@ -287,6 +290,7 @@ module cfr_engine #(
     .scan_en       (scan_en),
     .sample_c2     (sample_c2),
     .power_c2      (power_c2),
+    .power_c3      (power_c3),
     .region_c2     (tag_region),
     .near_c2       (tag_near),
     .threshold_c3  (threshold_c3),
@@ -297,7 +301,7 @@ module cfr_engine #(
     .cfg_w_uplink  (cfg_w_uplink),
     .cfg_pol_scale (cfg_pol_scale),
     .cfg_scale     (cfg_scale),
-    .error         (error)
+    .error_c17     (error_c17)
   );
 
   cfr_sched #(
@@ -305,10 +309,10 @@ module cfr_engine #(
   ) u_sched (
     .clk           (clk_cfr),
     .rst           (rst_cfr),
-    .peak_c12      (peak_c12),
-    .near_c12      (near_c12),
-    .open_c12      (open_c12),
-    .error         (error),
+    .peak_c16      (peak_c16),
+    .near_c16      (near_c16),
+    .open_c16      (open_c16),
+    .error_c17     (error_c17),
     .cfg_pol_scale (cfg_pol_scale),
     .gen_start_q   (gen_start_q),
     .gen_error_q   (gen_error_q),
@@ -319,20 +323,20 @@ module cfr_engine #(
   // Generator slices
   for (genvar g = 0; g < NUM_GEN; g++) begin : gen_slice
     cfr_gen u_gen (
-      .clk       (clk_cfr),
-      .rst       (rst_cfr),
-      .scan_en   (scan_en),
-      .start     (gen_start_q[g]),
-      .error     (gen_error_q[g]),
-      .tap_en    (tap_en[g]),
-      .tap_we    (tap_we),
-      .tap_addr  (tap_addr),
-      .tap_wdata (tap_wdata),
-      .tap_rdata (tap_rdata[32*g +: 32]),
-      .gen_idle  (gen_idle[g]),
-      .out_valid (gen_valid[g]),
-      .out_i     (gen_out_i[g]),
-      .out_q     (gen_out_q[g])
+      .clk           (clk_cfr),
+      .rst           (rst_cfr),
+      .scan_en       (scan_en),
+      .start         (gen_start_q[g]),
+      .error         (gen_error_q[g]),
+      .tap_en        (tap_en[g]),
+      .tap_we        (tap_we),
+      .tap_addr      (tap_addr),
+      .tap_wdata     (tap_wdata),
+      .tap_rdata     (tap_rdata[32*g +: 32]),
+      .gen_idle      (gen_idle[g]),
+      .out_valid_c22 (gen_valid[g]),
+      .out_i_c22     (gen_out_i[g]),
+      .out_q_c22     (gen_out_q[g])
     );
   end
 
@@ -358,10 +362,11 @@ module cfr_engine #(
     .sample       (delayed_sample),
     .sample_valid (delayed_valid),
     .sample_gate  (delayed_gate),
-    .result       (result)
+    .result       (result),
+    .result_valid (result_valid)
   );
 
-  // cycle 20: output registers at the pins
+  // cycle 26: output registers at the pins
   always_ff @(posedge clk_cfr) begin
     if (rst_cfr) begin
       m_axis_tdata <= '0;
@@ -369,7 +374,7 @@ module cfr_engine #(
     end
     else begin
       m_axis_tdata <= result;
-      m_axis_tvalid <= delayed_valid;
+      m_axis_tvalid <= result_valid;
     end
   end
 

@@ -5,17 +5,18 @@ module cfr_error (
   input  logic        scan_en,
   input  logic [31:0] sample_c2,
   input  logic [31:0] power_c2,
+  input  logic [31:0] power_c3,
   input  logic [1:0]  region_c2,
   input  logic        near_c2,
   input  logic [14:0] threshold_c3,
-  input  logic [11:2] speculation,
+  input  logic [16:2] speculation,
   input  logic [8:0]  cfg_w_prefix,
   input  logic [8:0]  cfg_w_body,
   input  logic [8:0]  cfg_w_guard,
   input  logic [8:0]  cfg_w_uplink,
   input  logic        cfg_pol_scale,
   input  logic [7:0]  cfg_scale,
-  output logic [31:0] error
+  output logic [31:0] error_c17
 );
 
   // Seed y0 = round(2048 / sqrt((i + 0.5) / 128)) for index i = pn[31:25]
@@ -224,86 +225,110 @@ module cfr_error (
     endcase
   endfunction
 
+  // Multiply by a slice of up to five bits as a sum of shifted rows, which maps to a shallower
+  // adder tree than a Booth multiplier does for so few rows
+  function automatic logic [22:0] slice_product(input logic [17:0] multiplicand, input logic [4:0] slice);
+    slice_product = '0;
+    for (int j = 0; j < 5; j++) begin
+      slice_product = slice_product + ((23'(multiplicand) << j) & {23{slice[j]}});
+    end
+  endfunction
+
+  function automatic logic signed [21:0] signed_slice_product(input logic signed [15:0] multiplicand, input logic [4:0] slice);
+    signed_slice_product = '0;
+    for (int j = 0; j < 5; j++) begin
+      signed_slice_product = signed_slice_product + ((22'(multiplicand) <<< j) & {22{slice[j]}});
+    end
+  endfunction
+
   // Fold the rounding of b into 3 * 2^32, so that c = (NEWTON_BIAS - f * a) >> 16
   localparam logic [35:0] NEWTON_BIAS = 36'd12884934655;
 
-  logic [12:3]        stage_clk;
+  logic [17:3]        stage_clk;
   logic [3:0]         pair_zeros;
-  logic [31:0]        normalized;
+  logic [16:0]        normalized;
   logic [8:0]         weight;
-  logic [11:0]        seed_c3;
-  logic [17:0]        seed_square_c3;
-  logic [16:0]        fraction_c3;
-  logic [3:0]         shift_c3;
+  logic [3:0]         pair_zeros_c3;
   logic [31:0]        sample_c3;
   logic [8:0]         weight_c3;
-  logic [16:0]        weight_scaled_c3;
   logic               weight_use_scaled_c3;
-  logic [25:0]        newton_high_c4;
-  logic [16:0]        fraction_c4;
-  logic [8:0]         seed_square_low_c4;
-  logic [11:0]        seed_c4;
+  logic [16:0]        normalized_c4;
   logic [3:0]         shift_c4;
   logic [31:0]        sample_c4;
   logic [8:0]         weight_c4;
+  logic [16:0]        weight_scaled_c4;
+  logic               weight_use_scaled_c4;
   logic [14:0]        threshold_c4;
-  logic [35:0]        newton_sum;
-  logic [17:0]        correction_c5;
   logic [11:0]        seed_c5;
+  logic [17:0]        seed_square_c5;
+  logic [16:0]        fraction_c5;
   logic [3:0]         shift_c5;
   logic [31:0]        sample_c5;
   logic [8:0]         weight_c5;
   logic [14:0]        threshold_c5;
-  logic [20:0]        refine_high_c6;
+  logic [20:0]        newton_c6 [5];
   logic [11:0]        seed_c6;
-  logic [8:0]         correction_low_c6;
   logic [3:0]         shift_c6;
   logic [31:0]        sample_c6;
   logic [8:0]         weight_c6;
   logic [14:0]        threshold_c6;
-  logic [30:0]        refine_sum;
-  logic [15:0]        inverse_root_c7;
+  logic [35:0]        newton_sum;
+  logic [17:0]        correction_c7;
+  logic [11:0]        seed_c7;
   logic [3:0]         shift_c7;
   logic [31:0]        sample_c7;
   logic [8:0]         weight_c7;
   logic [14:0]        threshold_c7;
-  logic [22:0]        ratio_high_c8;
-  logic [22:0]        ratio_low_c8;
+  logic [21:0]        refine_c8 [3];
   logic [3:0]         shift_c8;
   logic [31:0]        sample_c8;
   logic [8:0]         weight_c8;
-  logic [15:0]        ratio_rounding;
-  logic [31:0]        ratio_sum;
-  logic [31:0]        ratio_shifted;
-  logic [15:0]        ratio_c9;
-  logic               ratio_kept_c9;
+  logic [14:0]        threshold_c8;
+  logic [30:0]        refine_sum;
+  logic [15:0]        inverse_root_c9;
+  logic [3:0]         shift_c9;
   logic [31:0]        sample_c9;
   logic [8:0]         weight_c9;
-  logic signed [15:0] sample_i_c9;
-  logic signed [15:0] sample_q_c9;
-  logic signed [23:0] scale_i_high_c10;
-  logic signed [23:0] scale_q_high_c10;
-  logic [7:0]         ratio_low_c10;
-  logic signed [15:0] base_i_c10;
-  logic signed [15:0] base_q_c10;
-  logic               negative_i_c10;
-  logic               negative_q_c10;
+  logic [14:0]        threshold_c9;
+  logic [19:0]        ratio_c10 [4];
+  logic [3:0]         shift_c10;
+  logic [31:0]        sample_c10;
   logic [8:0]         weight_c10;
+  logic [15:0]        ratio_rounding;
+  logic [31:0]        ratio_sum_c11;
+  logic [3:0]         shift_c11;
+  logic [31:0]        sample_c11;
+  logic [8:0]         weight_c11;
+  logic [31:0]        ratio_shifted;
+  logic [15:0]        ratio_c12;
+  logic               ratio_kept_c12;
+  logic [31:0]        sample_c12;
+  logic [8:0]         weight_c12;
+  logic [16:0]        gain_c13;
+  logic signed [15:0] sample_i_c13;
+  logic signed [15:0] sample_q_c13;
+  logic [8:0]         weight_c13;
+  logic signed [21:0] scale_i_c14 [4];
+  logic signed [21:0] scale_q_c14 [4];
+  logic               negative_i_c14;
+  logic               negative_q_c14;
+  logic [8:0]         weight_c14;
   logic signed [33:0] scaled_i_sum;
   logic signed [33:0] scaled_q_sum;
-  logic signed [15:0] scaled_i_c11;
-  logic signed [15:0] scaled_q_c11;
-  logic [8:0]         weight_c11;
-  logic signed [20:0] weighted_i_c12;
-  logic signed [20:0] weighted_q_c12;
-  logic signed [15:0] scaled_i_c12;
-  logic signed [15:0] scaled_q_c12;
-  logic [3:0]         weight_low_c12;
+  logic signed [15:0] scaled_i_c15;
+  logic signed [15:0] scaled_q_c15;
+  logic [8:0]         weight_c15;
+  logic signed [21:0] weighted_i_high_c16;
+  logic signed [21:0] weighted_q_high_c16;
+  logic signed [21:0] weighted_i_low_c16;
+  logic signed [21:0] weighted_q_low_c16;
+  logic               negative_i_c16;
+  logic               negative_q_c16;
   logic signed [24:0] error_i_sum;
   logic signed [24:0] error_q_sum;
 
   // Gate each stage's data registers with the speculation bit of the stage before
-  for (genvar k = 3; k <= 12; k++) begin : stage_gate
+  for (genvar k = 3; k <= 17; k++) begin : stage_gate
     cfr_clock_gate u_gate (
       .clk         (clk),
       .enable      (speculation[k-1]),
@@ -322,9 +347,6 @@ module cfr_error (
     end
   end
 
-  // Normalize p so that pn >= 2^30
-  assign normalized = power_c2 << {pair_zeros, 1'b0};
-
   // Select the weight of the sample's region
   always_comb begin
     case (region_c2)
@@ -335,143 +357,183 @@ module cfr_error (
     endcase
   end
 
-  // cycle 3: seed y0, a from the table, f = round(pn, 16), gain shift 15 - s
+  // cycle 3: s and the region weight
   always_ff @(posedge stage_clk[3]) begin
-    seed_c3 <= root_seed(7'(normalized >> 25));
-    seed_square_c3 <= seed_square(7'(normalized >> 25));
-    fraction_c3 <= 17'((33'(normalized) + 33'd32768) >> 16);
-    shift_c3 <= ~pair_zeros;
+    pair_zeros_c3 <= pair_zeros;
     sample_c3 <= sample_c2;
     weight_c3 <= weight;
-    weight_scaled_c3 <= weight * cfg_scale;
     weight_use_scaled_c3 <= near_c2 && cfg_pol_scale;
   end
 
-  // cycle 4: f times the high half of a, weight w_eff
+  // Normalize p so that pn >= 2^30, and keep pn[31:15]
+  assign normalized = 17'((power_c3 << {pair_zeros_c3, 1'b0}) >> 15);
+
+  // cycle 4: pn[31:15], gain shift 15 - s, weight times POLICY.scale
   always_ff @(posedge stage_clk[4]) begin
-    newton_high_c4 <= fraction_c3 * seed_square_c3[17:9];
-    fraction_c4 <= fraction_c3;
-    seed_square_low_c4 <= seed_square_c3[8:0];
-    seed_c4 <= seed_c3;
-    shift_c4 <= shift_c3;
+    normalized_c4 <= normalized;
+    shift_c4 <= ~pair_zeros_c3;
     sample_c4 <= sample_c3;
     threshold_c4 <= threshold_c3;
-    if (weight_use_scaled_c3) begin
-      weight_c4 <= 9'((weight_scaled_c3 + 17'd128) >> 8);
-    end
-    else begin
-      weight_c4 <= weight_c3;
-    end
+    weight_c4 <= weight_c3;
+    weight_scaled_c4 <= weight_c3 * cfg_scale;
+    weight_use_scaled_c4 <= weight_use_scaled_c3;
   end
 
-  // Add f times the low half of a, and subtract b from 3 * 2^16 with the rounding of b folded into the bias
-  assign newton_sum = NEWTON_BIAS - {newton_high_c4, 9'b0} - 36'(fraction_c4) * 36'(seed_square_low_c4);
-
-  // cycle 5: Newton factor c
+  // cycle 5: seed y0 and a from the table, f = round(pn, 16), weight w_eff
   always_ff @(posedge stage_clk[5]) begin
-    correction_c5 <= 18'(newton_sum >> 16);
-    seed_c5 <= seed_c4;
+    seed_c5 <= root_seed(normalized_c4[16:10]);
+    seed_square_c5 <= seed_square(normalized_c4[16:10]);
+    fraction_c5 <= 17'(normalized_c4[16:1]) + 17'(normalized_c4[0]);
     shift_c5 <= shift_c4;
     sample_c5 <= sample_c4;
-    weight_c5 <= weight_c4;
     threshold_c5 <= threshold_c4;
+    if (weight_use_scaled_c4) begin
+      weight_c5 <= 9'((weight_scaled_c4 + 17'd128) >> 8);
+    end
+    else begin
+      weight_c5 <= weight_c4;
+    end
   end
 
-  // cycle 6: y0 times the high half of c
+  // cycle 6: f times each 4-bit slice of a
   always_ff @(posedge stage_clk[6]) begin
-    refine_high_c6 <= seed_c5 * correction_c5[17:9];
+    for (int k = 0; k < 4; k++) begin
+      newton_c6[k] <= 21'(slice_product(18'(fraction_c5), {1'b0, seed_square_c5[4*k +: 4]}));
+    end
+    newton_c6[4] <= 21'(slice_product(18'(fraction_c5), {3'b0, seed_square_c5[17:16]}));
     seed_c6 <= seed_c5;
-    correction_low_c6 <= correction_c5[8:0];
     shift_c6 <= shift_c5;
     sample_c6 <= sample_c5;
     weight_c6 <= weight_c5;
     threshold_c6 <= threshold_c5;
   end
 
-  // Add y0 times the low half of c and round by 13 bits
-  assign refine_sum = {refine_high_c6, 9'b0} + 31'(seed_c6) * 31'(correction_low_c6) + 31'd4096;
+  // Subtract b from 3 * 2^16, with the rounding of b folded into the bias
+  assign newton_sum = NEWTON_BIAS - (36'(newton_c6[4]) << 16) - (36'(newton_c6[3]) << 12) - (36'(newton_c6[2]) << 8)
+                    - (36'(newton_c6[1]) << 4) - 36'(newton_c6[0]);
 
-  // cycle 7: inverse root y1
+  // cycle 7: Newton factor c
   always_ff @(posedge stage_clk[7]) begin
-    inverse_root_c7 <= 16'(refine_sum >> 13);
+    correction_c7 <= 18'(newton_sum >> 16);
+    seed_c7 <= seed_c6;
     shift_c7 <= shift_c6;
     sample_c7 <= sample_c6;
     weight_c7 <= weight_c6;
     threshold_c7 <= threshold_c6;
   end
 
-  // cycle 8: T * y1 in two halves
+  // cycle 8: c times each 4-bit slice of y0
   always_ff @(posedge stage_clk[8]) begin
-    ratio_high_c8 <= threshold_c7 * inverse_root_c7[15:8];
-    ratio_low_c8 <= threshold_c7 * inverse_root_c7[7:0];
+    for (int k = 0; k < 3; k++) begin
+      refine_c8[k] <= 22'(slice_product(correction_c7, {1'b0, seed_c7[4*k +: 4]}));
+    end
     shift_c8 <= shift_c7;
     sample_c8 <= sample_c7;
     weight_c8 <= weight_c7;
+    threshold_c8 <= threshold_c7;
   end
 
-  // Round T * y1 by 15 - s bits, not at all when s = 15
-  assign ratio_rounding = (shift_c8 == 4'd0) ? 16'd0 : 16'd1 << (shift_c8 - 4'd1);
-  assign ratio_sum = {ratio_high_c8, 8'b0} + 32'(ratio_low_c8) + 32'(ratio_rounding);
-  assign ratio_shifted = ratio_sum >> shift_c8;
+  // Add the slices and round by 13 bits
+  assign refine_sum = (31'(refine_c8[2]) << 8) + (31'(refine_c8[1]) << 4) + 31'(refine_c8[0]) + 31'd4096;
 
-  // cycle 9: ratio k = T / |x|, zero when the gain clamps to 0
+  // cycle 9: inverse root y1
   always_ff @(posedge stage_clk[9]) begin
-    if (ratio_shifted[31:16] == 16'd0) begin
-      ratio_c9 <= ratio_shifted[15:0];
-      ratio_kept_c9 <= 1'b1;
-    end
-    else begin
-      ratio_c9 <= '0;
-      ratio_kept_c9 <= 1'b0;
-    end
+    inverse_root_c9 <= 16'(refine_sum >> 13);
+    shift_c9 <= shift_c8;
     sample_c9 <= sample_c8;
     weight_c9 <= weight_c8;
+    threshold_c9 <= threshold_c8;
   end
 
-  assign sample_i_c9 = sample_c9[15:0];
-  assign sample_q_c9 = sample_c9[31:16];
-
-  // cycle 10: x times the high half of k, x kept for x * 2^16 unless g = 0
+  // cycle 10: y1 times each slice of T
   always_ff @(posedge stage_clk[10]) begin
-    scale_i_high_c10 <= sample_i_c9 * $signed({1'b0, ratio_c9[15:8]});
-    scale_q_high_c10 <= sample_q_c9 * $signed({1'b0, ratio_c9[15:8]});
-    ratio_low_c10 <= ratio_c9[7:0];
-    if (ratio_kept_c9) begin
-      base_i_c10 <= sample_i_c9;
-      base_q_c10 <= sample_q_c9;
+    for (int k = 0; k < 3; k++) begin
+      ratio_c10[k] <= 20'(slice_product(18'(inverse_root_c9), {1'b0, threshold_c9[4*k +: 4]}));
     end
-    else begin
-      base_i_c10 <= '0;
-      base_q_c10 <= '0;
-    end
-    negative_i_c10 <= sample_i_c9[15];
-    negative_q_c10 <= sample_q_c9[15];
+    ratio_c10[3] <= 20'(slice_product(18'(inverse_root_c9), {2'b0, threshold_c9[14:12]}));
+    shift_c10 <= shift_c9;
+    sample_c10 <= sample_c9;
     weight_c10 <= weight_c9;
   end
 
-  // Form x * g = x * 2^16 - x * k with the low half of k, and round by 16 bits, ties away from zero
-  assign scaled_i_sum = (34'(base_i_c10) <<< 16) - (34'(scale_i_high_c10) <<< 8) - 34'(base_i_c10) * $signed({26'b0, ratio_low_c10}) + 34'sd32768 - 34'(negative_i_c10);
-  assign scaled_q_sum = (34'(base_q_c10) <<< 16) - (34'(scale_q_high_c10) <<< 8) - 34'(base_q_c10) * $signed({26'b0, ratio_low_c10}) + 34'sd32768 - 34'(negative_q_c10);
+  // Add the slices with the rounding of 15 - s bits, none when s = 15
+  assign ratio_rounding = (shift_c10 == 4'd0) ? 16'd0 : 16'd1 << (shift_c10 - 4'd1);
 
-  // cycle 11: scaled error e'
+  // cycle 11: T * y1 with its rounding
   always_ff @(posedge stage_clk[11]) begin
-    scaled_i_c11 <= 16'(scaled_i_sum >>> 16);
-    scaled_q_c11 <= 16'(scaled_q_sum >>> 16);
+    ratio_sum_c11 <= (32'(ratio_c10[3]) << 12) + (32'(ratio_c10[2]) << 8) + (32'(ratio_c10[1]) << 4) + 32'(ratio_c10[0])
+                   + 32'(ratio_rounding);
+    shift_c11 <= shift_c10;
+    sample_c11 <= sample_c10;
     weight_c11 <= weight_c10;
   end
 
-  // cycle 12: e' times the high bits of w_eff
+  assign ratio_shifted = ratio_sum_c11 >> shift_c11;
+
+  // cycle 12: ratio k = T / |x|, and whether it stays below 1
   always_ff @(posedge stage_clk[12]) begin
-    weighted_i_c12 <= scaled_i_c11 * $signed({1'b0, weight_c11[8:4]});
-    weighted_q_c12 <= scaled_q_c11 * $signed({1'b0, weight_c11[8:4]});
-    scaled_i_c12 <= scaled_i_c11;
-    scaled_q_c12 <= scaled_q_c11;
-    weight_low_c12 <= weight_c11[3:0];
+    ratio_c12 <= ratio_shifted[15:0];
+    ratio_kept_c12 <= ratio_shifted[31:16] == 16'd0;
+    sample_c12 <= sample_c11;
+    weight_c12 <= weight_c11;
   end
 
-  // Add e' times the low bits of w_eff and round by 8 bits, ties away from zero
-  assign error_i_sum = (25'(weighted_i_c12) <<< 4) + 25'(scaled_i_c12) * $signed({21'b0, weight_low_c12}) + 25'sd127 + 25'(!scaled_i_c12[15]);
-  assign error_q_sum = (25'(weighted_q_c12) <<< 4) + 25'(scaled_q_c12) * $signed({21'b0, weight_low_c12}) + 25'sd127 + 25'(!scaled_q_c12[15]);
-  assign error = {16'(error_q_sum >>> 8), 16'(error_i_sum >>> 8)};
+  // cycle 13: gain g = 1 - k, zero when k >= 1
+  always_ff @(posedge stage_clk[13]) begin
+    if (ratio_kept_c12) begin
+      gain_c13 <= 17'd65536 - 17'(ratio_c12);
+    end
+    else begin
+      gain_c13 <= '0;
+    end
+    sample_i_c13 <= sample_c12[15:0];
+    sample_q_c13 <= sample_c12[31:16];
+    weight_c13 <= weight_c12;
+  end
+
+  // cycle 14: x times each slice of g, the last slice five bits wide
+  always_ff @(posedge stage_clk[14]) begin
+    for (int k = 0; k < 3; k++) begin
+      scale_i_c14[k] <= signed_slice_product(sample_i_c13, {1'b0, gain_c13[4*k +: 4]});
+      scale_q_c14[k] <= signed_slice_product(sample_q_c13, {1'b0, gain_c13[4*k +: 4]});
+    end
+    scale_i_c14[3] <= signed_slice_product(sample_i_c13, gain_c13[16:12]);
+    scale_q_c14[3] <= signed_slice_product(sample_q_c13, gain_c13[16:12]);
+    negative_i_c14 <= sample_i_c13[15];
+    negative_q_c14 <= sample_q_c13[15];
+    weight_c14 <= weight_c13;
+  end
+
+  // Add the slices of x * g and round by 16 bits, ties away from zero
+  assign scaled_i_sum = (34'(scale_i_c14[3]) <<< 12) + (34'(scale_i_c14[2]) <<< 8) + (34'(scale_i_c14[1]) <<< 4)
+                      + 34'(scale_i_c14[0]) + 34'sd32767 + 34'(!negative_i_c14);
+  assign scaled_q_sum = (34'(scale_q_c14[3]) <<< 12) + (34'(scale_q_c14[2]) <<< 8) + (34'(scale_q_c14[1]) <<< 4)
+                      + 34'(scale_q_c14[0]) + 34'sd32767 + 34'(!negative_q_c14);
+
+  // cycle 15: scaled error e'
+  always_ff @(posedge stage_clk[15]) begin
+    scaled_i_c15 <= 16'(scaled_i_sum >>> 16);
+    scaled_q_c15 <= 16'(scaled_q_sum >>> 16);
+    weight_c15 <= weight_c14;
+  end
+
+  // cycle 16: e' times the low four and high five bits of w_eff
+  always_ff @(posedge stage_clk[16]) begin
+    weighted_i_high_c16 <= signed_slice_product(scaled_i_c15, weight_c15[8:4]);
+    weighted_q_high_c16 <= signed_slice_product(scaled_q_c15, weight_c15[8:4]);
+    weighted_i_low_c16 <= signed_slice_product(scaled_i_c15, {1'b0, weight_c15[3:0]});
+    weighted_q_low_c16 <= signed_slice_product(scaled_q_c15, {1'b0, weight_c15[3:0]});
+    negative_i_c16 <= scaled_i_c15[15];
+    negative_q_c16 <= scaled_q_c15[15];
+  end
+
+  // Add the two products and round by 8 bits, ties away from zero
+  assign error_i_sum = (25'(weighted_i_high_c16) <<< 4) + 25'(weighted_i_low_c16) + 25'sd127 + 25'(!negative_i_c16);
+  assign error_q_sum = (25'(weighted_q_high_c16) <<< 4) + 25'(weighted_q_low_c16) + 25'sd127 + 25'(!negative_q_c16);
+
+  // cycle 17: error e
+  always_ff @(posedge stage_clk[17]) begin
+    error_c17 <= {16'(error_q_sum >>> 8), 16'(error_i_sum >>> 8)};
+  end
 
 endmodule

@@ -2,7 +2,7 @@
 
 module cfr_regs #(
   parameter int NUM_GEN = 6,
-  parameter int LATENCY = 84
+  parameter int LATENCY = 90
 ) (
   input  logic                  clk,
   input  logic                  rst,

@@ -5,10 +5,10 @@ module cfr_sched #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
-  input  logic                     peak_c12,
-  input  logic                     near_c12,
-  input  logic                     open_c12,
-  input  logic [31:0]              error,
+  input  logic                     peak_c16,
+  input  logic                     near_c16,
+  input  logic                     open_c16,
+  input  logic [31:0]              error_c17,
   input  logic                     cfg_pol_scale,
   output logic [NUM_GEN-1:0]       gen_start_q,
   output logic [NUM_GEN-1:0][31:0] gen_error_q,
@@ -23,7 +23,7 @@ module cfr_sched #(
   logic [NUM_GEN-1:0][7:0] busy_count;
 
   // Accept the peak unless POLICY drops pulses near protected symbols
-  assign accept = peak_c12 && !(near_c12 && !cfg_pol_scale);
+  assign accept = peak_c16 && !(near_c16 && !cfg_pol_scale);
 
   // Grant the lowest free generator
   always_comb begin
@@ -54,15 +54,15 @@ module cfr_sched #(
       end
     end
 
-    // cycle 13: one copy of error and start per generator
+    // cycle 18: one copy of the error per generator, taken in the cycle after its start
     always_ff @(posedge clk) begin
-      if (grant[g]) begin
-        gen_error_q[g] <= error;
+      if (gen_start_q[g]) begin
+        gen_error_q[g] <= error_c17;
       end
     end
   end
 
-  // cycle 13: start strobes, drop pulse and open tag
+  // cycle 17: one start strobe per generator, drop pulse and open tag
   always_ff @(posedge clk) begin
     if (rst) begin
       gen_start_q <= '0;
@@ -72,7 +72,7 @@ module cfr_sched #(
     else begin
       gen_start_q <= grant;
       peak_dropped <= accept && !granted;
-      open_sched <= open_c12;
+      open_sched <= open_c16;
     end
   end
 

@@ -4,7 +4,7 @@
 
 module cfr_engine_tb;
 
-  localparam int LATENCY = 84;
+  localparam int LATENCY = 90;
   localparam int MAX_CFR_CYCLES = 65536;
   localparam int MAX_RING_CYCLES = 8192;
   localparam int INFO_WORDS = 7;

@@ -4,7 +4,7 @@
 
 module four_state_tb;
 
-  localparam int LATENCY = 84;
+  localparam int LATENCY = 90;
   localparam real CFR_HALF_NS = 0.4521;
   localparam real RING_HALF_NS = 4.0;
   localparam real RING_OFFSET_NS = 1.3;
