@@ -98,10 +98,17 @@ FORCE:
 # Continuous integration
 # The sign-off tool's function checks and the flow through placement are independent, so
 # `make -j 2 ci` runs them side by side: the tool with 4 cores, OpenROAD with 8.
-.PHONY: ci ci-function ci-model ci-cases
+.PHONY: ci ci-function ci-model ci-cases ci-stage-balance ci-check-vt
 
-ci: ci-model ci-cases ci-function ci-flow early
+ci: ci-model ci-cases lint four-state ci-function ci-flow early ci-stage-balance ci-check-vt
 	@echo "ci: all checks passed"
+
+# Project checks on the placed database; a miss passes only while signoff/pending lists it.
+ci-stage-balance: $(BUILD)/3_detail.odb
+	scripts/listed stage_balance scripts/stage_balance.tcl $(BUILD)/3_detail.odb
+
+ci-check-vt: $(BUILD)/3_detail.odb
+	scripts/listed check_vt scripts/check_vt $(BUILD)/3_detail.odb
 
 ci-model:
 	$(PYTHON) model/check_model.py

@@ -7,3 +7,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/cfr_engine.sv" -match "Signal is not use
 
 // The delay line word holds 34 bits of sample and tags in the 64-bit register file, so the upper bits are never read.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cfr_delay.sv" -match "Bits of signal are not used: 'read_data'[63:34]"
+
+// The clock-gate cell model is a level-sensitive latch by design.
+lint_off -rule LATCH -file "*tb/models/ICGx1_ASAP7_75t_L.v"
