@@ -26,7 +26,7 @@ names that run.
      - One rounded amplitude threshold per power step, used by both, with T²
        exact and e clamped to 0 when T/|x| reaches 1.
      - ``thresholds``
-     - open
+     - passes (bench)
    * - R2
      - A clock gate enabled only while starting or active left the last
        product in its register, added to every later sample.
@@ -34,7 +34,7 @@ names that run.
      - The gate enable covers start, active, drain, tap access and reset, and
        the combine honours each generator's valid bit.
      - ``isolated``; gate-level runs of the bench
-     - open
+     - passes (bench, RTL); gate level not run
    * - R3
      - A single map write overwrote its neighbour entry, since the map SRAM
        has no write mask.
@@ -42,7 +42,7 @@ names that run.
      - Map entries are written in pairs, the even one staged and the odd one
        committing the word.
      - ``boot``
-     - open
+     - passes (bench)
    * - R4
      - Thin power and look-ahead stages spread the stage slacks by 300 to
        450 ps against 136 ps.
@@ -50,26 +50,26 @@ names that run.
      - Stages cut from the synthesized per-stage delay table, each designed
        for 0 to 100 ps of slack.
      - stage-balance script on the placed database
-     - open
+     - missed: spread 298 ps on the L = 90 placement
    * - R5
      - The map prefetch at the last symbol of a frame read one past the end.
      - minor
      - The prefetch index wraps modulo the FRAME register.
      - ``protect``
-     - open
+     - passes (bench)
    * - R6
      - The plan said a node adds one ring cycle, but both ring ports are
        registered.
      - minor
      - A node adds exactly two ``ring_clk`` cycles.
      - ``ring_errors``; the bench's forwarding-delay check
-     - open
+     - passes (bench)
    * - R7
      - East-west buses were planned on vertical layers.
      - minor
      - East-west buses on M6 over the macros and on M4 and M6 above them.
      - floorplan check (routing layers); congestion map at global route
-     - open
+     - floorplan check passes; global route not run
    * - R8
      - Before frame timing starts no write could land, so the host could not
        program the block at boot.
@@ -78,7 +78,7 @@ names that run.
        and after a missing strobe. One request at a time, others dropped
        with a flag, status always answered.
      - ``boot``, ``uplink``
-     - open
+     - passes (bench)
    * - R9
      - After a ``clk_cfr`` reset, stale or unknown delay-line words left with
        tvalid high.
@@ -86,7 +86,7 @@ names that run.
      - A fill counter masks the delay line until it is refilled, so the
        outputs stay 0 for the exact window.
      - ``reset_cfr``; the four-state reset simulation
-     - open
+     - passes (bench, four-state run)
    * - R10
      - A reset of one domain alone broke the ring handshake.
      - serious
@@ -94,14 +94,14 @@ names that run.
        held registers without reset, taken requests completed, minimum
        ``rst_cfr_n`` of 64 cycles.
      - ``reset_sweep``, ``reset_cfr``
-     - open
+     - passes (bench)
    * - R11
      - Clock gates hid registers from the synchronous reset.
      - serious
      - Every gate enable includes the reset, and valid and busy flops are
        never gated.
      - four-state reset simulation; ``isolated``
-     - open
+     - passes (four-state run, bench)
    * - R12
      - A ring reset in mid-packet made the next node count bytes from the
        following packet.
@@ -110,7 +110,7 @@ names that run.
        lengths are dropped and flagged, and a node takes a header only
        after an idle cycle.
      - ``reset_ring``, ``ring_errors``
-     - open
+     - passes (bench)
    * - R13
      - A clock trunk fed from the west edge put the east port registers over
        50 ps from the mean arrival.
@@ -118,27 +118,27 @@ names that run.
      - Clock run unbranched to mid-strip, then two mirrored arms, for both
        clocks.
      - port-register skew script after CTS; sign-off clocks check
-     - open
+     - not run (no clock tree yet)
    * - R14
      - The stage budget alone used up the 136 ps balance window.
      - serious
      - Stages designed for 0 to 100 ps of slack, LVT flops and clock
        buffers, synthesis timed with scan flops.
      - stage-balance script on the placed and routed databases
-     - open
+     - missed: spread 298 ps on the L = 90 placement
    * - R15
      - The 5:1 ratio was applied to the core, not the die.
      - minor
      - The die is 5:1 and the core is derived from it.
      - floorplan check (die ratio, utilization)
-     - open
+     - passes (floorplan check: 5.000, 53.9%)
    * - S1
      - Threshold rise at a symbol boundary: a sample over its own threshold
        lost the local maximum to a larger neighbour below its own.
      - serious
      - The local maximum is found on d = p - T², each sample with its own T.
      - ``thresholds``
-     - open
+     - passes (bench)
    * - S2
      - Ring reads of the single-port memories had no access rule and could
        collide with a generator's or the tracker's read.
@@ -146,14 +146,14 @@ names that run.
      - Memory reads follow the write rules, and tap access opens the
        generator's clock gate.
      - ``uplink``
-     - open
+     - passes (bench)
    * - S3
      - One programmed symbol length cannot fit NR's long and short symbols.
      - serious
      - Two length pairs, selected by a bit of each map entry, used for tags,
        look-ahead and the missing-strobe timeout.
      - ``protect``
-     - open
+     - passes (bench)
    * - S4
      - After a ring reset, a new write could overwrite one that the
        ``clk_cfr`` side had taken but not applied.
@@ -161,7 +161,7 @@ names that run.
      - A busy level, synchronized without ring reset, blocks new requests
        until the taken one completes.
      - ``reset_ring``
-     - open
+     - passes (bench)
    * - S5
      - A dropped even map write left the following odd write committing a
        stale staged entry.
@@ -169,11 +169,11 @@ names that run.
      - The staged entry carries a valid bit and its word address, and an odd
        write without its own even entry staged is refused.
      - ``boot``
-     - open
+     - passes (bench)
    * - S6
      - A one-cycle drop event was seen by ``ring_clk`` about once in nine.
      - serious
      - A sticky level in ``clk_cfr``, synchronized, cleared by a handshake
        after the status read that reports it.
      - ``burst``
-     - open
+     - passes (bench)

@@ -1,0 +1,87 @@
+Integration notes
+=================
+
+``cfr_engine`` is placed sixteen times on the SoC, once per transmit path,
+between the path's digital up-converter on the west and its DPD on the east.
+Neighbouring transmit paths abut it on the north and south, so it has no pins
+there. This page gives what you need to place and connect it. Port behaviour is
+in the Juneau-CFR engine interface, and the block's function in the
+specification.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 322.65 x 64.53 um (5:1), from the placed run ``2026-12-24-placement-l90``;
+       fixed at RTL freeze
+   * - Signal pins
+     - M4, west and east edges only
+   * - Supply pins
+     - VDD and VSS on M9 straps along the whole strip
+   * - Routing inside the block
+     - M1 to M7 for signals, M8 and M9 for power
+
+The west edge carries ``clk_cfr``, ``rst_cfr_n``, ``s_axis_*``, ``frame_*``,
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``scan_en`` and ``scan_in``. The
+east edge carries ``m_axis_*``, ``ring_out_*`` and ``scan_out``. Pins are in
+the order of ``flow/settings.tcl`` from north to south, so that abutting
+blocks line up bit for bit.
+
+Clocks, resets and budgets
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget inside the block
+   * - ``s_axis_*`` in, ``m_axis_*`` out
+     - 360 ps of the 904.2 ps period is left to the abutting block
+   * - ``frame_*`` in
+     - 500 ps (the radio timer is across the die)
+   * - ``ring_in_*`` in, ``ring_out_*`` out
+     - 3.6 ns of the 8 ns ``ring_clk`` period
+   * - Drivers and loads
+     - BUFx4_ASAP7_75t_L driving every input, 5 fF on every output
+
+The budgets count from the mean clock arrival at the block's registers, and
+every port is registered next to its pin. ``ring_clk`` is asynchronous to
+``clk_cfr``. Both resets are synchronized inside the block and may come from
+any source, with a minimum length of 64 ``clk_cfr`` cycles for ``rst_cfr_n``
+and 8 ``ring_clk`` cycles for ``ring_rst_n``.
+
+Chaining the ring
+-----------------
+
+Connect ``ring_out_*`` of each instance to ``ring_in_*`` of the next, and the
+last instance back to the host. Each instance adds two ``ring_clk`` cycles.
+The first instance answers hop count 0, the second hop count 1, and so on, so
+the instances need no identity pins. Program each instance as the interface
+specification's programming sequence says.
+
+Latency
+-------
+
+Every sample leaves exactly 90 ``clk_cfr`` cycles after it enters, in bypass
+and in every configuration. Align the up-converter and the DPD to that figure.
+
+Scan
+----
+
+Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6
+hold the ``clk_cfr`` flops and chain 7 the ``ring_clk`` flops. Hold
+``scan_en`` at 0 in functional mode.
+
+Hand-off views
+--------------
+
+The hand-off is the GDS, LEF, Liberty models at SS and FF, the netlist, SPEF
+and SDC, together with the per-stage slack table and the list of cloned
+registers (the per-generator start and error registers of the scheduler,
+``u_sched.gen_start_q`` and ``u_sched.gen_error_q``). The flow does not build
+the routed views yet: see the README for its state.

@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Figures are at the SS corner in
+``func`` mode. Area is the placed standard-cell area including taps; the die
+is 5:1 at 54% starting utilization. Each run's record is in its folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - Die (um)
+   * - ``2026-12-24-first-placement``
+     - f2a3ef3
+     - detailed placement
+     - -254.5
+     - -69,956
+     - not run
+     - not run
+     - not run
+     - 7,102
+     - 306.45 x 61.29
+   * - ``2026-12-24-placement-l90``
+     - 2c6abe3
+     - detailed placement
+     - +61.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,280
+     - 322.65 x 64.53
