@@ -323,9 +323,10 @@ rows of 4-bit slices, summed in the next stage.
    * - 2
      - power p; sample tags
    * - 3
-     - threshold select, leading-zero count of p, region weight select
+     - threshold select, leading-zero count and normalizing shift of p,
+       region weight select
    * - 4
-     - T times slices of T, normalizing shift, weight times POLICY.scale
+     - T times slices of T, weight times POLICY.scale
    * - 5
      - excess d = p - T², table y0 and y0², f, w_eff
    * - 6
@@ -334,13 +335,14 @@ rows of 4-bit slices, summed in the next stage.
      - peak flag, Newton factor c
    * - 8 to 9
      - y0 times c, y1
-   * - 10 to 13
-     - T times y1, k with the rounding shift and clamp, gain g
-   * - 14 to 15
-     - x times g, e' rounded
+   * - 10 to 12
+     - T times y1 in slices, their sum, k with the rounding shift and clamp
+   * - 13 to 15
+     - x times slices of k, their pair sums, e' = round(x 2^16 - x k, 16),
+       or 0 when k reaches 2^16
    * - 16 to 17
-     - e' times w_eff, e rounded; scheduler decision and one start register
-       per generator
+     - e' times w_eff in rows, e rounded; scheduler decision and one start
+       register per generator
    * - 18
      - one error register per generator, tap counter and SRAM address
    * - 19

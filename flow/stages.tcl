@@ -4,7 +4,7 @@ set pipeline_stages {
     {power_products 1 {u_peak.*_c1[*]}}
     {power 2 {u_peak.power_c2[*]}}
     {threshold_zeros 3 {u_peak.*_c3[*] u_peak.detect_pipe[3] u_peak.near_pipe[3] u_peak.open_pipe[3] u_error.*_c3[*] u_error.*_c3 u_error.stage_gate[3].*}}
-    {square_normalize 4 {u_peak.*_c4[*] u_peak.detect_pipe[4] u_peak.near_pipe[4] u_peak.open_pipe[4] u_error.*_c4[*] u_error.*_c4 u_error.stage_gate[4].*}}
+    {threshold_square 4 {u_peak.*_c4[*] u_peak.detect_pipe[4] u_peak.near_pipe[4] u_peak.open_pipe[4] u_error.*_c4[*] u_error.*_c4 u_error.stage_gate[4].*}}
     {excess_table 5 {u_peak.excess_c5[*] u_peak.detect_pipe[5] u_peak.near_pipe[5] u_peak.open_pipe[5] u_error.*_c5[*] u_error.stage_gate[5].*}}
     {maximum_newton 6 {u_peak.*_c6[*] u_peak.*_c6 u_peak.detect_pipe[6] u_peak.near_pipe[6] u_peak.open_pipe[6] u_error.*_c6[*] u_error.stage_gate[6].*}}
     {peak_factor 7 {u_peak.peak_pipe[7] u_peak.near_pipe[7] u_peak.open_pipe[7] u_error.*_c7[*] u_error.stage_gate[7].*}}
@@ -13,8 +13,8 @@ set pipeline_stages {
     {ratio_product 10 {u_peak.peak_pipe[10] u_peak.near_pipe[10] u_peak.open_pipe[10] u_error.*_c10[*] u_error.stage_gate[10].*}}
     {ratio 11 {u_peak.peak_pipe[11] u_peak.near_pipe[11] u_peak.open_pipe[11] u_error.*_c11[*] u_error.stage_gate[11].*}}
     {ratio_shift 12 {u_peak.peak_pipe[12] u_peak.near_pipe[12] u_peak.open_pipe[12] u_error.*_c12[*] u_error.*_c12 u_error.stage_gate[12].*}}
-    {gain 13 {u_peak.peak_pipe[13] u_peak.near_pipe[13] u_peak.open_pipe[13] u_error.*_c13[*] u_error.stage_gate[13].*}}
-    {scale_product 14 {u_peak.peak_pipe[14] u_peak.near_pipe[14] u_peak.open_pipe[14] u_error.*_c14[*] u_error.*_c14 u_error.stage_gate[14].*}}
+    {scale_rows 13 {u_peak.peak_pipe[13] u_peak.near_pipe[13] u_peak.open_pipe[13] u_error.*_c13[*] u_error.*_c13 u_error.stage_gate[13].*}}
+    {scale_pairs 14 {u_peak.peak_pipe[14] u_peak.near_pipe[14] u_peak.open_pipe[14] u_error.*_c14[*] u_error.*_c14 u_error.stage_gate[14].*}}
     {scaled_error 15 {u_peak.peak_pipe[15] u_peak.near_pipe[15] u_peak.open_pipe[15] u_error.*_c15[*] u_error.stage_gate[15].*}}
     {weight_product 16 {u_peak.peak_pipe[16] u_peak.near_pipe[16] u_peak.open_pipe[16] u_error.*_c16[*] u_error.*_c16 u_error.stage_gate[16].*}}
     {schedule 17 {u_error.error_c17[*] u_error.stage_gate[17].* u_sched.gen_start_q[*] u_sched.free_q[*] u_sched.busy_count[*] u_sched.peak_dropped u_sched.open_sched}}

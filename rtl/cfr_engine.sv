@@ -83,7 +83,6 @@ module cfr_engine #(
   logic                     strobe_recent;
 
   logic [31:0]              power_c2;
-  logic [31:0]              power_c3;
   logic [14:0]              threshold_c3;
   logic [16:2]              speculation;
   logic                     peak_c16;
@@ -277,7 +276,6 @@ module cfr_engine #(
     .open_c2      (tag_open),
     .cfg_thresh   (cfg_thresh),
     .power_c2     (power_c2),
-    .power_c3     (power_c3),
     .threshold_c3 (threshold_c3),
     .speculation  (speculation),
     .peak_c16     (peak_c16),
@@ -290,7 +288,6 @@ module cfr_engine #(
     .scan_en       (scan_en),
     .sample_c2     (sample_c2),
     .power_c2      (power_c2),
-    .power_c3      (power_c3),
     .region_c2     (tag_region),
     .near_c2       (tag_near),
     .threshold_c3  (threshold_c3),

@@ -5,7 +5,6 @@ module cfr_error (
   input  logic        scan_en,
   input  logic [31:0] sample_c2,
   input  logic [31:0] power_c2,
-  input  logic [31:0] power_c3,
   input  logic [1:0]  region_c2,
   input  logic        near_c2,
   input  logic [14:0] threshold_c3,
@@ -248,7 +247,8 @@ module cfr_error (
   logic [3:0]         pair_zeros;
   logic [16:0]        normalized;
   logic [8:0]         weight;
-  logic [3:0]         pair_zeros_c3;
+  logic [16:0]        normalized_c3;
+  logic [3:0]         shift_c3;
   logic [31:0]        sample_c3;
   logic [8:0]         weight_c3;
   logic               weight_use_scaled_c3;
@@ -304,24 +304,27 @@ module cfr_error (
   logic               ratio_kept_c12;
   logic [31:0]        sample_c12;
   logic [8:0]         weight_c12;
-  logic [16:0]        gain_c13;
-  logic signed [15:0] sample_i_c13;
-  logic signed [15:0] sample_q_c13;
+  logic signed [21:0] ratio_i_c13 [4];
+  logic signed [21:0] ratio_q_c13 [4];
+  logic [31:0]        sample_c13;
+  logic               ratio_kept_c13;
   logic [8:0]         weight_c13;
-  logic signed [21:0] scale_i_c14 [4];
-  logic signed [21:0] scale_q_c14 [4];
-  logic               negative_i_c14;
-  logic               negative_q_c14;
+  logic signed [33:0] ratio_i_high_c14;
+  logic signed [33:0] ratio_q_high_c14;
+  logic signed [26:0] ratio_i_low_c14;
+  logic signed [26:0] ratio_q_low_c14;
+  logic [31:0]        sample_c14;
+  logic signed [15:0] sample_i_c14;
+  logic signed [15:0] sample_q_c14;
+  logic               ratio_kept_c14;
   logic [8:0]         weight_c14;
   logic signed [33:0] scaled_i_sum;
   logic signed [33:0] scaled_q_sum;
   logic signed [15:0] scaled_i_c15;
   logic signed [15:0] scaled_q_c15;
   logic [8:0]         weight_c15;
-  logic signed [21:0] weighted_i_high_c16;
-  logic signed [21:0] weighted_q_high_c16;
-  logic signed [21:0] weighted_i_low_c16;
-  logic signed [21:0] weighted_q_low_c16;
+  logic signed [21:0] weighted_i_c16 [3];
+  logic signed [21:0] weighted_q_c16 [3];
   logic               negative_i_c16;
   logic               negative_q_c16;
   logic signed [24:0] error_i_sum;
@@ -357,21 +360,22 @@ module cfr_error (
     endcase
   end
 
-  // cycle 3: s and the region weight
+  // Normalize p so that pn >= 2^30, and keep pn[31:15]
+  assign normalized = 17'((power_c2 << {pair_zeros, 1'b0}) >> 15);
+
+  // cycle 3: pn[31:15], gain shift 15 - s, region weight
   always_ff @(posedge stage_clk[3]) begin
-    pair_zeros_c3 <= pair_zeros;
+    normalized_c3 <= normalized;
+    shift_c3 <= ~pair_zeros;
     sample_c3 <= sample_c2;
     weight_c3 <= weight;
     weight_use_scaled_c3 <= near_c2 && cfg_pol_scale;
   end
 
-  // Normalize p so that pn >= 2^30, and keep pn[31:15]
-  assign normalized = 17'((power_c3 << {pair_zeros_c3, 1'b0}) >> 15);
-
-  // cycle 4: pn[31:15], gain shift 15 - s, weight times POLICY.scale
+  // cycle 4: weight times POLICY.scale
   always_ff @(posedge stage_clk[4]) begin
-    normalized_c4 <= normalized;
-    shift_c4 <= ~pair_zeros_c3;
+    normalized_c4 <= normalized_c3;
+    shift_c4 <= shift_c3;
     sample_c4 <= sample_c3;
     threshold_c4 <= threshold_c3;
     weight_c4 <= weight_c3;
@@ -456,19 +460,17 @@ module cfr_error (
     weight_c10 <= weight_c9;
   end
 
-  // Add the slices with the rounding of 15 - s bits, none when s = 15
-  assign ratio_rounding = (shift_c10 == 4'd0) ? 16'd0 : 16'd1 << (shift_c10 - 4'd1);
-
-  // cycle 11: T * y1 with its rounding
+  // cycle 11: T * y1
   always_ff @(posedge stage_clk[11]) begin
-    ratio_sum_c11 <= (32'(ratio_c10[3]) << 12) + (32'(ratio_c10[2]) << 8) + (32'(ratio_c10[1]) << 4) + 32'(ratio_c10[0])
-                   + 32'(ratio_rounding);
+    ratio_sum_c11 <= (32'(ratio_c10[3]) << 12) + (32'(ratio_c10[2]) << 8) + (32'(ratio_c10[1]) << 4) + 32'(ratio_c10[0]);
     shift_c11 <= shift_c10;
     sample_c11 <= sample_c10;
     weight_c11 <= weight_c10;
   end
 
-  assign ratio_shifted = ratio_sum_c11 >> shift_c11;
+  // Round by 15 - s bits, none when s = 15
+  assign ratio_rounding = (shift_c11 == 4'd0) ? 16'd0 : 16'd1 << (shift_c11 - 4'd1);
+  assign ratio_shifted = (ratio_sum_c11 + 32'(ratio_rounding)) >> shift_c11;
 
   // cycle 12: ratio k = T / |x|, and whether it stays below 1
   always_ff @(posedge stage_clk[12]) begin
@@ -478,58 +480,67 @@ module cfr_error (
     weight_c12 <= weight_c11;
   end
 
-  // cycle 13: gain g = 1 - k, zero when k >= 1
+  // cycle 13: x times each 4-bit slice of k
+  // The gain product is formed as x * 2^16 - x * k, which equals x * g whenever k stays below 1, so that the
+  // products need not wait for the subtraction.
   always_ff @(posedge stage_clk[13]) begin
-    if (ratio_kept_c12) begin
-      gain_c13 <= 17'd65536 - 17'(ratio_c12);
+    for (int k = 0; k < 4; k++) begin
+      ratio_i_c13[k] <= signed_slice_product(sample_c12[15:0], {1'b0, ratio_c12[4*k +: 4]});
+      ratio_q_c13[k] <= signed_slice_product(sample_c12[31:16], {1'b0, ratio_c12[4*k +: 4]});
     end
-    else begin
-      gain_c13 <= '0;
-    end
-    sample_i_c13 <= sample_c12[15:0];
-    sample_q_c13 <= sample_c12[31:16];
+    sample_c13 <= sample_c12;
+    ratio_kept_c13 <= ratio_kept_c12;
     weight_c13 <= weight_c12;
   end
 
-  // cycle 14: x times each slice of g, the last slice five bits wide
+  // cycle 14: pair sums of the slices of x * k
   always_ff @(posedge stage_clk[14]) begin
-    for (int k = 0; k < 3; k++) begin
-      scale_i_c14[k] <= signed_slice_product(sample_i_c13, {1'b0, gain_c13[4*k +: 4]});
-      scale_q_c14[k] <= signed_slice_product(sample_q_c13, {1'b0, gain_c13[4*k +: 4]});
-    end
-    scale_i_c14[3] <= signed_slice_product(sample_i_c13, gain_c13[16:12]);
-    scale_q_c14[3] <= signed_slice_product(sample_q_c13, gain_c13[16:12]);
-    negative_i_c14 <= sample_i_c13[15];
-    negative_q_c14 <= sample_q_c13[15];
+    ratio_i_high_c14 <= (34'(ratio_i_c13[3]) <<< 12) + (34'(ratio_i_c13[2]) <<< 8);
+    ratio_q_high_c14 <= (34'(ratio_q_c13[3]) <<< 12) + (34'(ratio_q_c13[2]) <<< 8);
+    ratio_i_low_c14 <= (27'(ratio_i_c13[1]) <<< 4) + 27'(ratio_i_c13[0]);
+    ratio_q_low_c14 <= (27'(ratio_q_c13[1]) <<< 4) + 27'(ratio_q_c13[0]);
+    sample_c14 <= sample_c13;
+    ratio_kept_c14 <= ratio_kept_c13;
     weight_c14 <= weight_c13;
   end
 
-  // Add the slices of x * g and round by 16 bits, ties away from zero
-  assign scaled_i_sum = (34'(scale_i_c14[3]) <<< 12) + (34'(scale_i_c14[2]) <<< 8) + (34'(scale_i_c14[1]) <<< 4)
-                      + 34'(scale_i_c14[0]) + 34'sd32767 + 34'(!negative_i_c14);
-  assign scaled_q_sum = (34'(scale_q_c14[3]) <<< 12) + (34'(scale_q_c14[2]) <<< 8) + (34'(scale_q_c14[1]) <<< 4)
-                      + 34'(scale_q_c14[0]) + 34'sd32767 + 34'(!negative_q_c14);
+  assign sample_i_c14 = sample_c14[15:0];
+  assign sample_q_c14 = sample_c14[31:16];
 
-  // cycle 15: scaled error e'
+  // Subtract x * k from x * 2^16 and round by 16 bits, ties away from zero
+  assign scaled_i_sum = (34'(sample_i_c14) <<< 16) - ratio_i_high_c14 - 34'(ratio_i_low_c14)
+                      + 34'sd32767 + 34'(!sample_i_c14[15]);
+  assign scaled_q_sum = (34'(sample_q_c14) <<< 16) - ratio_q_high_c14 - 34'(ratio_q_low_c14)
+                      + 34'sd32767 + 34'(!sample_q_c14[15]);
+
+  // cycle 15: scaled error e', zero when k >= 1
   always_ff @(posedge stage_clk[15]) begin
-    scaled_i_c15 <= 16'(scaled_i_sum >>> 16);
-    scaled_q_c15 <= 16'(scaled_q_sum >>> 16);
+    if (ratio_kept_c14) begin
+      scaled_i_c15 <= 16'(scaled_i_sum >>> 16);
+      scaled_q_c15 <= 16'(scaled_q_sum >>> 16);
+    end
+    else begin
+      scaled_i_c15 <= '0;
+      scaled_q_c15 <= '0;
+    end
     weight_c15 <= weight_c14;
   end
 
-  // cycle 16: e' times the low four and high five bits of w_eff
+  // cycle 16: e' times each 3-bit slice of w_eff
   always_ff @(posedge stage_clk[16]) begin
-    weighted_i_high_c16 <= signed_slice_product(scaled_i_c15, weight_c15[8:4]);
-    weighted_q_high_c16 <= signed_slice_product(scaled_q_c15, weight_c15[8:4]);
-    weighted_i_low_c16 <= signed_slice_product(scaled_i_c15, {1'b0, weight_c15[3:0]});
-    weighted_q_low_c16 <= signed_slice_product(scaled_q_c15, {1'b0, weight_c15[3:0]});
+    for (int k = 0; k < 3; k++) begin
+      weighted_i_c16[k] <= signed_slice_product(scaled_i_c15, {2'b0, weight_c15[3*k +: 3]});
+      weighted_q_c16[k] <= signed_slice_product(scaled_q_c15, {2'b0, weight_c15[3*k +: 3]});
+    end
     negative_i_c16 <= scaled_i_c15[15];
     negative_q_c16 <= scaled_q_c15[15];
   end
 
-  // Add the two products and round by 8 bits, ties away from zero
-  assign error_i_sum = (25'(weighted_i_high_c16) <<< 4) + 25'(weighted_i_low_c16) + 25'sd127 + 25'(!negative_i_c16);
-  assign error_q_sum = (25'(weighted_q_high_c16) <<< 4) + 25'(weighted_q_low_c16) + 25'sd127 + 25'(!negative_q_c16);
+  // Add the three products and round by 8 bits, ties away from zero
+  assign error_i_sum = (25'(weighted_i_c16[2]) <<< 6) + (25'(weighted_i_c16[1]) <<< 3) + 25'(weighted_i_c16[0])
+                     + 25'sd127 + 25'(!negative_i_c16);
+  assign error_q_sum = (25'(weighted_q_c16[2]) <<< 6) + (25'(weighted_q_c16[1]) <<< 3) + 25'(weighted_q_c16[0])
+                     + 25'sd127 + 25'(!negative_q_c16);
 
   // cycle 17: error e
   always_ff @(posedge stage_clk[17]) begin

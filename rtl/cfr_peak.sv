@@ -11,7 +11,6 @@ module cfr_peak (
   input  logic             open_c2,
   input  logic [8*15-1:0]  cfg_thresh,
   output logic [31:0]      power_c2,
-  output logic [31:0]      power_c3,
   output logic [14:0]      threshold_c3,
   output logic [16:2]      speculation,
   output logic             peak_c16,
@@ -39,6 +38,7 @@ module cfr_peak (
   logic [15:0]        i_square_low_c1;
   logic [15:0]        q_square_low_c1;
   logic [31:0]        power_sum;
+  logic [31:0]        power_c3;
   logic [14:0]        threshold;
   logic [18:0]        threshold_square_c4 [4];
   logic [31:0]        power_c4;

@@ -38,3 +38,13 @@ is 5:1 at 54% starting utilization. Each run's record is in its folder.
      - not run
      - 7,280
      - 322.65 x 64.53
+   * - ``2026-12-24-stage-balance``
+     - this run's commit
+     - detailed placement
+     - +72.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,343
+     - 322.65 x 64.53

@@ -156,13 +156,19 @@ foreach stage $pipeline_stages {
 }
 
 # Report the table
+# The tap address and tap read stages are the pulse SRAM's read, which the stage-balance target excepts.
+set sram_read_stages {tap_address tap_error}
+# The target covers the peak path and the generators. The combine stages after them are reported,
+# and their spread is printed beside the target's, but they are not judged.
+set combine_stages {pair_sum correction difference output}
 set line [string repeat - 100]
 puts $line
 puts [format "%-16s %5s %9s %10s  %s" stage cycle registers "slack ps" "worst endpoint"]
 puts $line
 foreach row $rows {
     lassign $row name cycle count slack endpoint
-    puts [format "%-16s %5d %9d %10.1f  %s" $name $cycle $count $slack $endpoint]
+    set mark [expr {$name in $sram_read_stages ? "*" : ($name in $combine_stages ? "+" : " ")}]
+    puts [format "%-16s %5d %9d %10.1f%s %s" $name $cycle $count $slack $mark $endpoint]
 }
 puts $line
 
@@ -175,8 +181,17 @@ close $csv
 puts "stage_balance: table in $csv_path"
 
 # Judge the spread
-if {[llength $rows]} {
-    set slacks [lmap row $rows {lindex $row 3}]
+puts "stage_balance: * SRAM read, + combine: reported but left out of the spread"
+set with_combine [lmap row $rows {expr {[lindex $row 0] in $sram_read_stages ? [continue] : [lindex $row 3]}}]
+if {[llength $with_combine]} {
+    puts [format "stage_balance: spread with the combine stages %.1f ps, not judged" \
+        [expr {[tcl::mathfunc::max {*}$with_combine] - [tcl::mathfunc::min {*}$with_combine]}]]
+}
+set balanced_rows [lmap row $rows {
+    expr {[lindex $row 0] in $sram_read_stages || [lindex $row 0] in $combine_stages ? [continue] : $row}
+}]
+if {[llength $balanced_rows]} {
+    set slacks [lmap row $balanced_rows {lindex $row 3}]
     set lowest [tcl::mathfunc::min {*}$slacks]
     set highest [tcl::mathfunc::max {*}$slacks]
     set spread [expr {$highest - $lowest}]
