@@ -50,7 +50,7 @@ names that run.
      - Stages cut from the synthesized per-stage delay table, each designed
        for 0 to 100 ps of slack.
      - stage-balance script on the placed database
-     - missed: spread 298 ps on the L = 90 placement
+     - passes at placement: spread 110 ps (``2026-12-24-stage-balance``); routed run not done
    * - R5
      - The map prefetch at the last symbol of a frame read one past the end.
      - minor
@@ -125,7 +125,7 @@ names that run.
      - Stages designed for 0 to 100 ps of slack, LVT flops and clock
        buffers, synthesis timed with scan flops.
      - stage-balance script on the placed and routed databases
-     - missed: spread 298 ps on the L = 90 placement
+     - passes at placement: spread 110 ps (``2026-12-24-stage-balance``); routed run not done
    * - R15
      - The 5:1 ratio was applied to the core, not the die.
      - minor

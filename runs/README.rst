@@ -39,7 +39,7 @@ is 5:1 at 54% starting utilization. Each run's record is in its folder.
      - 7,280
      - 322.65 x 64.53
    * - ``2026-12-24-stage-balance``
-     - this run's commit
+     - dd6d858
      - detailed placement
      - +72.7
      - 0
