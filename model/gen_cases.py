@@ -102,6 +102,7 @@ class Case:
         self.expected_writes = []
         self.expected_peaks = []
         self.saturations = []
+        self.near_limits = []
         self.lengths = [(256, 20), (276, 36)]
         for t in range(cycles):
             self.stim.index[t] = self.rng.getrandbits(9)
@@ -323,6 +324,11 @@ STATUS_BITS = {"pending": 0, "dropped": 1, "rdvalid": 2, "peaks": 3, "perror": 4
                "inreset": 5, "open": 6}
 
 
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
 def check_scenario(case, results, ring_mask):
     base = results[0]
     for start, expect in case.statuses:
@@ -359,6 +365,13 @@ def check_scenario(case, results, ring_mask):
         for part, shift in (("I", 0), ("Q", 16)):
             if not any((value >> shift) & 0xFFFF == limit for value in values):
                 raise Failure("%s: no %s part saturated to %04x in [%d, %d)" % (case.name, part, limit, first, last))
+    for first, last, sign in case.near_limits:
+        low, high = (31744, 32766) if sign > 0 else (-32767, -31744)
+        for part, shift in (("I", 0), ("Q", 16)):
+            values = [signed16(base.out_data[u] >> shift) for u in range(first, last)
+                      if base.out_valid[u] and base.out_check[u]]
+            if not any(low <= value <= high for value in values):
+                raise Failure("%s: no %s part in [%d, %d] in [%d, %d)" % (case.name, part, low, high, first, last))
     outcomes = {}
     errors = {}
     for n, outcome, error_i, error_q in base.peaks:
@@ -596,6 +609,14 @@ def case_thresholds():
         c.expect_peak(center, "pulse")
         c.saturations.append((frame[6].start + model.LATENCY, frame[6].start + 8 + model.LATENCY,
                               0x7FFF if sign > 0 else 0x8000))
+
+        # Pass samples just inside the limits once the pulse has ended
+        # The threshold of 0x7FFF keeps them from being peaks, so each must leave unchanged.
+        near = frame[6].start + 70
+        for offset, value in enumerate((31744, 32766, 32300, 32767)):
+            c.set_exact(near + 2 * offset, sign * value, 0)
+            c.set_exact(near + 2 * offset + 1, 0, sign * value)
+        c.near_limits.append((near + model.LATENCY, near + 8 + model.LATENCY, sign))
     return c
 
 
