@@ -755,11 +755,16 @@ Floorplan
 ---------
 
 The die is a 5:1 strip, long axis east-west, and the core is the die less a
-margin of 2 um on each side. The core is sized for a starting utilization of
+margin of about 2 um on each side. The core is sized for a starting utilization of
 54%, counted as standard-cell plus macro area over core area. The outline is
-fixed at RTL freeze from the synthesized area. For the planned 50,000 cells of
-about 0.11 um² (5,500 um²) and 3,090 um² of macros (NUM_GEN = 6) the core is
-15,900 um², which gives a die of about 290 x 58 um.
+fixed at RTL freeze from the synthesized area. The plan's 50,000 cells of
+about 0.11 um² (5,500 um²) and 3,090 um² of macros (NUM_GEN = 6) gave a core of
+15,900 um² and a die of about 290 x 58 um. The L = 90 netlist has 7,296 um² of
+standard cells with its scan flops, so the core target is
+(7,296 + 3,090) / 0.54 = 19,233 um². Rounded to whole rows (0.27 um) and to a
+margin of 8 rows and 40 sites (2.16 um), that gives a core of 318.33 x 60.21 um
+and a die of 322.65 x 64.53 um, exactly 5:1, at 54.2% starting utilization.
+The flow derives these figures from each synthesis until the freeze.
 
 .. list-table::
    :header-rows: 1
