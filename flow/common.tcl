@@ -245,12 +245,24 @@ proc clock_source {iterm} {
 }
 
 # Count the markers that a tool left in one category of the block
+# The global router adds its category only when it leaves congestion.
 proc marker_count {category_name} {
     set category [[ord::get_db_block] findMarkerCategory $category_name]
     if {$category eq "NULL"} {
         return 0
     }
     return [$category getMarkerCount]
+}
+
+# Count the violations in a report of the detailed router
+proc router_violations {path} {
+    if {![file exists $path]} {
+        error "the router wrote no report $path"
+    }
+    set file [open $path]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
 }
 
 # Write cell counts and utilization of a filled layout, leaving fill out

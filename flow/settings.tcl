@@ -136,9 +136,12 @@ set repair_setup_margin_ps 0
 
 # Routing
 set routing_adjustment 0.25
+# Each Vt flavor needs its own fill, because fill continues the implant of its neighbours.
 set filler_cells {
     DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
     FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
 set rcx_rules $platform_dir/rcx_patterns.rules
 

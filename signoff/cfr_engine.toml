@@ -1,10 +1,14 @@
 include = "signoff/cfr_engine.limits.toml"
 design = "design.json"
 
+# The build folder, which make passes as -D build=...
+[vars]
+build = "build/cfr_engine"
+
 [files]
-synth = "build/cfr_engine/synth.v"
-odb = "build/cfr_engine/6_final.odb"
-gds = "build/cfr_engine/6_final.gds"
+synth = "$build/synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
