@@ -48,3 +48,13 @@ is 5:1 at 54% starting utilization. Each run's record is in its folder.
      - not run
      - 7,343
      - 322.65 x 64.53
+   * - ``2026-12-24-backend-first-pass``
+     - 8469861 (scripts), L = 84 database
+     - detailed route (fill failed)
+     - -301.3 (L = 84 netlist)
+     - -104,635
+     - +18.0 SS, +1.6 FF
+     - 0 congested edges
+     - 0 router violations
+     - 7,394
+     - 306.45 x 61.29

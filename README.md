@@ -13,8 +13,11 @@ plus eight SRAM macros on a 5:1 strip.
 
 **Status: not signed off.** The RTL, the reference model and the testbench
 are complete, and the full-size design is placed on its floorplan with setup
-met at SS. The clock tree, routing, GDS and the sign-off run are not done, and
-the RTL is not frozen. Figures below come from commit dd6d858 and the runs
+met at SS. Scripts for scan stitching, the clock tree, routing, the ECO stage
+and the GDS exist as a first pass, tried only on an older database
+(`runs/2026-12-24-backend-first-pass`): they have not run on this design, so
+no routed timing, GDS or whole sign-off run exists yet, and the RTL is not
+frozen. Figures below come from commit dd6d858 and the runs
 named in the table; `runs/README.rst` lists every run.
 
 ## Targets and results
@@ -57,7 +60,7 @@ Other targets:
 | `make stage-balance` | per-stage worst setup slack table of the peak path and generators |
 | `make four-state` | four-state Icarus simulation: no output unknown after reset |
 | `make lint`, `make check-vt` | Verilator lint; SLVT share of the placed cells |
-| `make signoff` | the whole flow to GDS, then the sign-off command and the project's own checks |
+| `make scan`, `cts`, `groute`, `droute`, `eco`, `final` | the back half, first pass (see the status above) |
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before long runs.
