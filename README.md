@@ -29,8 +29,8 @@ named in the table; `runs/README.rst` lists every run.
 | Throughput | 1 sample per cycle | 1.000 | bench, `+test=workload` |
 | Latency | constant, at most 96 cycles, same in RTL and netlist | 90 in every run (RTL); netlist not simulated yet | bench, all 12 runs |
 | Bit-exact against the reference model | every sample | all 12 runs pass | bench |
-| Mutants | 26 of 30, 14 of 20 | passed (L = 90 RTL of 2c6abe3), 5 survivors | `signoff --only mutants` |
-| Coverage | 90% lines and branches | passed (L = 90 RTL of 2c6abe3) | `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 | passed on the RTL of dd6d858; 4 survivors, each explained in `model/README.rst` | `signoff --only mutants` |
+| Coverage | 90% lines and branches | passed on the RTL of dd6d858 | `signoff --only coverage` |
 | Size | about 50,000 placed cells | 51,961 placed (52,794 synthesized), NUM_GEN = 6 | `runs/2026-12-24-stage-balance` |
 | SLVT share | at most 25% | 13.0% placed, 17.2% synthesized | same |
 | Outline | 5:1, 54% starting utilization | 322.65 x 64.53 um, 54.2% | same |
