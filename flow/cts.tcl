@@ -95,7 +95,7 @@ proc build_branch {clock input first last row} {
     set centre [expr {$band_west + ($first + $last + 1) * $band_width / 2.0}]
     if {$first == $last} {
         set net [odb::dbNet_create $block ${clock}_tap_$first]
-        lappend trunk_insts [add_buffer ${clock}_tap_$first $tap_buffer $input $net $centre $row]
+        lappend trunk_insts [add_buffer ${clock}_tap_${first}_buffer $tap_buffer $input $net $centre $row]
         foreach sink [dict get $band_sinks $first] {
             $sink disconnect
             $sink connect $net
@@ -104,7 +104,7 @@ proc build_branch {clock input first last row} {
         return
     }
     set net [odb::dbNet_create $block ${clock}_arm_${first}_$last]
-    lappend trunk_insts [add_buffer ${clock}_arm_${first}_$last $trunk_buffer $input $net $centre $row]
+    lappend trunk_insts [add_buffer ${clock}_arm_${first}_${last}_buffer $trunk_buffer $input $net $centre $row]
     set middle [expr {($first + $last) / 2}]
     build_branch $clock $net $first $middle $row
     build_branch $clock $net [expr {$middle + 1}] $last $row
@@ -154,7 +154,7 @@ foreach clock $tree_clocks {
     for {set step 1} {$step <= $feed_buffers} {incr step} {
         set next [odb::dbNet_create $block ${clock}_feed_$step]
         set x [expr {$pin_x + $step * ($split - $pin_x) / $feed_buffers}]
-        lappend trunk_insts [add_buffer ${clock}_feed_$step $trunk_buffer $net $next $x \
+        lappend trunk_insts [add_buffer ${clock}_feed_${step}_buffer $trunk_buffer $net $next $x \
             [expr {$step == $feed_buffers ? $arm_row : $feed_row}]]
         set net $next
     }
@@ -347,7 +347,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         if {$value >= [dict get $latest $clock] - $balance_tolerance_ps} continue
         set pins [lmap iterm $loads {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
         incr inserted
-        insert_buffer -buffer_cell $balance_buffer -load_pins $pins -buffer_name clock_pad_${round}_$inserted \
+        insert_buffer -buffer_cell $balance_buffer -load_pins $pins -buffer_name clock_pad_${round}_${inserted}_buffer \
             -net_name clock_pad_${round}_$inserted
     }
     puts [format "balance round %d: target %s, %d roots padded" $round \

@@ -37,11 +37,16 @@ report_corner_timing $build/5_3_eco_start.rpt
 set violations [router_violations $build/5_2_route_drc.rpt]
 set setup_endpoints [sta::endpoint_violation_count max]
 set hold_endpoints [sta::endpoint_violation_count min]
-if {$setup_endpoints + $hold_endpoints == 0} {
-    puts "eco: no setup or hold violation, the routed layout passes through unchanged"
-} elseif {$setup_endpoints + $hold_endpoints > $eco_max_endpoints} {
-    puts "eco: $setup_endpoints setup and $hold_endpoints hold endpoints fail, over the $eco_max_endpoints an ECO takes"
-    puts "eco: the routed layout passes through unchanged"
+set repairs {}
+foreach {check count} [list setup $setup_endpoints hold $hold_endpoints] {
+    if {$count > $eco_max_endpoints} {
+        puts "eco: $count $check endpoints fail, over the $eco_max_endpoints an ECO takes, so $check is left alone"
+    } elseif {$count > 0} {
+        lappend repairs $check
+    }
+}
+if {![llength $repairs]} {
+    puts "eco: nothing to repair, the routed layout passes through unchanged"
 } else {
     # Note every cell's master and place
     set before [dict create]
@@ -52,8 +57,12 @@ if {$setup_endpoints + $hold_endpoints == 0} {
     # Repair
     global_route -start_incremental
     unset_case_analysis [get_ports $scan_enable_port]
-    repair_timing -setup -setup_margin $repair_setup_margin_ps -verbose
-    repair_timing -hold -hold_margin $hold_margin_ps -verbose
+    if {"setup" in $repairs} {
+        repair_timing -setup -setup_margin $repair_setup_margin_ps -verbose
+    }
+    if {"hold" in $repairs} {
+        repair_timing -hold -hold_margin $hold_margin_ps -verbose
+    }
     set_case_analysis 0 [get_ports $scan_enable_port]
 
     # Move only the new and resized cells
@@ -72,25 +81,19 @@ if {$setup_endpoints + $hold_endpoints == 0} {
     }
     check_placement -verbose
 
-    # Drop the wires of every net whose pins changed or moved
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $touched {
+    # Drop every signal wire and route again on the guides
+    # Rerouting only the touched nets stopped the router with DRT-0206 (a broken net), so every
+    # signal net is routed afresh on its guides, which the incremental route keeps for the rest.
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr touched
         }
     }
-    puts "eco: [dict size $touched] nets to route again"
+    puts "eco: $touched nets to route again"
     global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion.rpt
     detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
     set violations [router_violations $build/5_3_eco_drc.rpt]

@@ -149,9 +149,13 @@ dict for {index chain} [lsort -integer -stride 2 $chains] {
 close $list_file
 puts "tie-off cells removed: $removed"
 
-# Repair the new scan nets and legalize
+# Repair the new scan nets and the scan enable, and legalize
+# The functional SDC holds scan_en at 0, and the resizer leaves a constant net alone, so the
+# enable is freed while repairing: otherwise its one port drives every scan flop's SE unbuffered.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
