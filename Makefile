@@ -206,11 +206,14 @@ define signoff_check
 	printf '%-16s %-5s %s\n' $(1) $$result "$$(tail -n 1 $(LOGS)/signoff_$(1).log)" >> $(BUILD)/signoff_summary.txt;
 endef
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run (commit it afterwards).
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 	@failed=0; \
 	mkdir -p $(LOGS); \
 	rm -f $(BUILD)/signoff_summary.txt; \
-	$(call signoff_check,signoff,signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j 8 --out build/signoff/$(notdir $(BUILD))) \
+	$(call signoff_check,signoff,signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(notdir $(BUILD))) \
 	$(call signoff_check,check_floorplan,scripts/check_floorplan $(BUILD)/1_floorplan.odb $(BUILD)/3_detail.odb) \
 	$(call signoff_check,scan_shift_sim,scripts/scan_shift_sim $(BUILD)/6_final.v $(BUILD)/scan_chains.tsv $(BUILD)/scan_sim) \
 	$(call signoff_check,port_skew,scripts/port_skew $(BUILD)/6_final.odb $(BUILD)/6_final.spef) \

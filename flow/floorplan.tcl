@@ -76,6 +76,15 @@ set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 set utilization [expr {($cell_area + $macro_area) * $dbu * $dbu / (double($core_width) * $core_height)}]
 
+# Hold the derived die to the outline fixed at RTL freeze
+# A netlist whose area moves the die by a row or more is a change to the frozen RTL, which must
+# come with its reason and a new outline, so the floorplan stops rather than follow it.
+set derived_die [list [format %.3f [expr {double($die_width) / $dbu}]] [format %.3f [expr {double($die_height) / $dbu}]]]
+set frozen_die [lmap value $frozen_die_um {format %.3f $value}]
+if {$derived_die ne $frozen_die} {
+    error "the netlist's area gives a die of [join $derived_die { x }] um, not the frozen [join $frozen_die { x }] um"
+}
+
 proc microns {value} {
     global dbu
     return [expr {double($value) / $dbu}]

@@ -54,6 +54,10 @@ set target_utilization 0.54
 set utilization_tolerance 0.01
 set die_aspect_tolerance 0.005
 
+# Outline fixed at RTL freeze: width and height of the die in um, as the rule above derives
+# them from the frozen RTL's synthesized area. The floorplan stops if a netlist gives another.
+set frozen_die_um {322.65 64.53}
+
 # Keep margins on whole rows and sites so that rows and tracks line up with the die origin.
 set core_margin_rows 8
 set core_margin_sites 40

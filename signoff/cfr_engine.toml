@@ -117,3 +117,15 @@ scheme = "qualified"
 from = ["u_regs.cfr_rdata"]
 to = ["u_ring.read_data"]
 reason = "the read data is held stable in clk_cfr while the acknowledge is high, and ring_clk copies it only after the synchronized acknowledge rises"
+
+# Outline fixed at RTL freeze (specification, Floorplan): the die of the frozen RTL at 54%
+# starting utilization and 5:1. The bounds allow only the rounding of the figures.
+[[goal]]
+figure = "die_width_um"
+min = 322.645
+max = 322.655
+
+[[goal]]
+figure = "die_height_um"
+min = 64.525
+max = 64.535
