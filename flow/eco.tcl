@@ -9,35 +9,187 @@ set_parasitic_layers
 set_routing_layers -clock $clock_routing_layers
 set block [ord::get_db_block]
 
-# Read the sign-off parasitics, or extract them afresh
-set spef_files {}
+# Sign-off holds each pin to Liberty's max_transition, 320 ps on every ASAP7 cell pin, on its
+# own extraction. The ECO searches 8% under it, so that a pin just under the limit here does
+# not land just over it there (the first routed run had six pins 8 to 19 ps over, none in the
+# flow's own reports).
+set liberty_max_slew_ps 320
+set eco_limit_margin_pct 8
+
+# Extract the routed layout's parasitics, as sign-off does
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/5_3_eco_start.spef
 foreach corner $analysis_corners {
-    set found [glob -nocomplain build/signoff/[file tail $build]/parasitics/$corner*.spef]
-    if {[llength $found] == 1} {
-        lappend spef_files $corner [lindex $found 0]
-    }
-}
-if {[llength $spef_files] != 2 * [llength $analysis_corners] ||
-    [file mtime [lindex $spef_files 1]] < [file mtime $build/5_2_route.odb]} {
-    set spef_files {}
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $build/5_3_eco_start.spef
-    foreach corner $analysis_corners {
-        lappend spef_files $corner $build/5_3_eco_start.spef
-    }
-}
-foreach {corner spef} $spef_files {
-    read_spef -corner $corner $spef
-    puts "parasitics at $corner: $spef"
+    read_spef -corner $corner $build/5_3_eco_start.spef
 }
 report_filled_placement $build/5_3_eco_start.rpt
 report_corner_timing $build/5_3_eco_start.rpt
+
+# Find the drivers of pins over the slew or load limit, less a margin
+# Sign-off holds every pin to Liberty's limits on its own extraction, which reads a little
+# slower than the flow's estimates, so a tighter limit is set here for the search alone.
+proc limit_violators {margin_pct} {
+    global build block
+    set scale [expr {1.0 - $margin_pct / 100.0}]
+    set_max_transition [expr {$::liberty_max_slew_ps * $scale}] [current_design]
+    set path $build/5_3_eco_limits.rpt
+    report_check_types -max_slew -max_capacitance -violators > $path
+    set file [open $path]
+    set lines [split [read $file] "\n"]
+    close $file
+    set drivers {}
+    foreach line $lines {
+        if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} {
+            if {[string match *VIOLATED* $line]} {
+                error "eco: unparsed line in $path: $line"
+            }
+            continue
+        }
+        set cut [string last / $name]
+        set inst_name [string range $name 0 [expr {$cut - 1}]]
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst $inst_name]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance for the pin $name"
+        }
+        set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+        if {![$iterm isOutputSignal]} {
+            set driver ""
+            foreach candidate [[$iterm getNet] getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq ""} {
+                puts "eco: $name is driven from a port, which the ECO leaves alone"
+                continue
+            }
+            set inst $driver
+        }
+        if {$inst ni $drivers} {
+            lappend drivers $inst
+        }
+    }
+    return $drivers
+}
+
+# Swap each driver for the next stronger cell of its kind and Vt flavor
+proc upsize_drivers {drivers} {
+    global dont_use_cells
+    set db [ord::get_db]
+    set resized 0
+    foreach inst $drivers {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(\w+)$} $name -> kind drive fast flavor]} {
+            puts "eco: [$inst getName] is a $name, which has no stronger twin"
+            continue
+        }
+        set best ""
+        foreach lib [$db getLibs] {
+            foreach master [$lib getMasters] {
+                set candidate [$master getName]
+                if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(\w+)$} $candidate -> other_kind other_drive other_fast other_flavor]} continue
+                if {$other_kind ne $kind || $other_flavor ne $flavor || $other_drive <= $drive} continue
+                set barred 0
+                foreach pattern $dont_use_cells {
+                    if {[string match $pattern $candidate]} {
+                        set barred 1
+                    }
+                }
+                if {$barred} continue
+                if {$best eq "" || $other_drive < [lindex $best 1]} {
+                    set best [list $master $other_drive]
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts "eco: [$inst getName] is already the strongest $kind"
+            continue
+        }
+        puts "eco: [$inst getName] $name -> [[lindex $best 0] getName]"
+        $inst swapMaster [lindex $best 0]
+        incr resized
+    }
+    return $resized
+}
+
+# Find the leaf clock nets whose register clock pins are too slow
+# Sign-off holds registers' clock pins to 60 ps at the typical corner, and the flow times SS and
+# FF only. On the first routed run a clock pin's slew at SS was 1.04 to 1.47 times its slew at
+# TT, so every pin over 60 ps at TT lies over 62 ps at SS, and the search takes 62 ps at SS.
+set clock_slew_search_ps 62
+proc slow_clock_nets {} {
+    global clock_slew_search_ps
+    set nets {}
+    foreach pin [all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+        if {$slew <= $clock_slew_search_ps} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ni $nets} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Split a leaf clock net in two by x, the east half driven by a copy of its buffer
+# The copy hangs on the same parent net, so both halves keep one buffer level and nearly the
+# same insertion delay, and each half has about half the wire and load.
+proc split_clock_net {net index} {
+    global block
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+        puts "eco: [$net getName] is not a buffered leaf with two sinks or more, and is left alone"
+        return 0
+    }
+    set sinks [lsort -integer -index 1 $sinks]
+    set east [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_split_${index}_buffer]
+    set half [odb::dbNet_create $block eco_clock_split_$index]
+    $half setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $half
+    set sum_x 0
+    foreach sink $east {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $half
+        incr sum_x [lindex $sink 1]
+    }
+    $copy setOrient [$driver getOrient]
+    $copy setLocation [expr {$sum_x / [llength $east] - [[$driver getMaster] getWidth] / 2}] [lindex [$driver getLocation] 1]
+    $copy setPlacementStatus PLACED
+    puts "eco: [$net getName] split, [llength $east] of [llength $sinks] sinks moved to [$half getName]"
+    return 1
+}
 
 # Decide whether there is anything to mend
 set violations [router_violations $build/5_2_route_drc.rpt]
 set setup_endpoints [sta::endpoint_violation_count max]
 set hold_endpoints [sta::endpoint_violation_count min]
 set repairs {}
+set split_index 0
+set drivers [limit_violators $eco_limit_margin_pct]
+puts "eco: [llength $drivers] drivers of pins over the slew or load limit less $eco_limit_margin_pct%"
+if {[llength $drivers]} {
+    lappend repairs limits
+}
+set slow_clocks [slow_clock_nets]
+puts "eco: [llength $slow_clocks] leaf clock nets with a register clock pin over $clock_slew_search_ps ps at SS"
+if {[llength $slow_clocks]} {
+    lappend repairs clocks
+}
 foreach {check count} [list setup $setup_endpoints hold $hold_endpoints] {
     if {$count > $eco_max_endpoints} {
         puts "eco: $count $check endpoints fail, over the $eco_max_endpoints an ECO takes, so $check is left alone"
@@ -56,6 +208,21 @@ if {![llength $repairs]} {
 
     # Repair
     global_route -start_incremental
+    if {"clocks" in $repairs} {
+        set split 0
+        foreach net $slow_clocks {
+            incr split [split_clock_net $net [incr split_index]]
+        }
+        puts "eco: $split leaf clock nets split"
+    }
+    if {"limits" in $repairs} {
+        for {set round 1} {$round <= 3 && [llength $drivers]} {incr round} {
+            set resized [upsize_drivers $drivers]
+            puts "eco: limits round $round, $resized of [llength $drivers] drivers upsized"
+            if {!$resized} break
+            set drivers [limit_violators $eco_limit_margin_pct]
+        }
+    }
     unset_case_analysis [get_ports $scan_enable_port]
     if {"setup" in $repairs} {
         repair_timing -setup -setup_margin $repair_setup_margin_ps -verbose
@@ -108,7 +275,8 @@ check_supplies
 
 write_db $build/5_3_eco.odb
 
-# Report
+# Report, at Liberty's own limits
+set_max_transition $liberty_max_slew_ps [current_design]
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/5_3_eco.spef
 foreach corner $analysis_corners {
@@ -118,4 +286,7 @@ report_filled_placement $build/5_3_eco.rpt
 report_corner_timing $build/5_3_eco.rpt
 set report [open $build/5_3_eco.rpt a]
 puts $report [format "%-28s %d" "router violations" $violations]
+puts $report [format "%-28s slew %d  load %d" "pins over Liberty limits" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+puts $report [format "%-28s %d" "slow leaf clock nets" [llength [slow_clock_nets]]]
 close $report

@@ -91,8 +91,9 @@ reason = "handshake and status levels, each held until the other side has seen i
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rst_cfr.release_n"]
-reason = "the clk_cfr in-reset level, taken into ring_clk through a two-flop cfr_sync"
+from = ["u_rst_cfr.rst"]
+to = ["u_ring.u_in_reset_sync.meta"]
+reason = "the clk_cfr in-reset level (the reset synchronizer's output register), taken into ring_clk through a two-flop cfr_sync"
 
 [[crossing]]
 scheme = "reset"
