@@ -34,7 +34,8 @@ names that run.
      - The gate enable covers start, active, drain, tap access and reset, and
        the combine honours each generator's valid bit.
      - ``isolated``; gate-level runs of the bench
-     - passes (bench, RTL); gate level not run
+     - passes (bench, RTL; gate-level bench on the synthesized and final
+       netlists, sign-off gatesim 24 of 24, ``2026-12-24-l90-signoff``)
    * - R3
      - A single map write overwrote its neighbour entry, since the map SRAM
        has no write mask.
@@ -50,7 +51,8 @@ names that run.
      - Stages cut from the synthesized per-stage delay table, each designed
        for 0 to 100 ps of slack.
      - stage-balance script on the placed database
-     - passes at placement: spread 110 ps (``2026-12-24-stage-balance``); routed run not done
+     - passes at placement: spread 110 ps (``2026-12-24-stage-balance``);
+       fails on the routed layout: 146.9 ps (``2026-12-24-l90-signoff``), open
    * - R5
      - The map prefetch at the last symbol of a frame read one past the end.
      - minor
@@ -69,7 +71,8 @@ names that run.
      - minor
      - East-west buses on M6 over the macros and on M4 and M6 above them.
      - floorplan check (routing layers); congestion map at global route
-     - floorplan check passes; global route not run
+     - floorplan check passes; global route 0 congested edges
+       (``2026-12-24-l90-signoff``)
    * - R8
      - Before frame timing starts no write could land, so the host could not
        program the block at boot.
@@ -118,14 +121,16 @@ names that run.
      - Clock run unbranched to mid-strip, then two mirrored arms, for both
        clocks.
      - port-register skew script after CTS; sign-off clocks check
-     - not run (no clock tree yet)
+     - passes: port registers within 3.6 ps of the mean at SS and FF
+       (script), 19.7 ps (sign-off clocks check), ``2026-12-24-l90-signoff``
    * - R14
      - The stage budget alone used up the 136 ps balance window.
      - serious
      - Stages designed for 0 to 100 ps of slack, LVT flops and clock
        buffers, synthesis timed with scan flops.
      - stage-balance script on the placed and routed databases
-     - passes at placement: spread 110 ps (``2026-12-24-stage-balance``); routed run not done
+     - passes at placement: spread 110 ps (``2026-12-24-stage-balance``);
+       fails on the routed layout: 146.9 ps (``2026-12-24-l90-signoff``), open
    * - R15
      - The 5:1 ratio was applied to the core, not the die.
      - minor

@@ -17,8 +17,7 @@ Outline and pins
    * - Item
      - Value
    * - Die
-     - 322.65 x 64.53 um (5:1), from the placed run ``2026-12-24-placement-l90``;
-       fixed at RTL freeze
+     - 322.65 x 64.53 um (5:1), fixed at RTL freeze (RTL of dd6d858)
    * - Signal pins
      - M4, west and east edges only
    * - Supply pins

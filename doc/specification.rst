@@ -764,7 +764,12 @@ standard cells with its scan flops, so the core target is
 (7,296 + 3,090) / 0.54 = 19,233 um². Rounded to whole rows (0.27 um) and to a
 margin of 8 rows and 40 sites (2.16 um), that gives a core of 318.33 x 60.21 um
 and a die of 322.65 x 64.53 um, exactly 5:1, at 54.2% starting utilization.
-The flow derives these figures from each synthesis until the freeze.
+The RTL is frozen at the RTL of commit dd6d858, and with it the outline: die
+322.65 x 64.53 um (die_area_um2 20,821), core 318.33 x 60.21 um, 5:1, 54.2%
+starting utilization. The floorplan still derives the die from the netlist's
+area and stops if it differs from the frozen outline, and the sign-off goals
+hold the die to it. A later RTL change needs a reason from a report, a review
+or a failing test, and a new outline.
 
 .. list-table::
    :header-rows: 1

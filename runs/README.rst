@@ -58,3 +58,13 @@ is 5:1 at 54% starting utilization. Each run's record is in its folder.
      - 0 router violations
      - 7,394
      - 306.45 x 61.29
+   * - ``2026-12-24-l90-signoff``
+     - d19b332 (scripts), RTL of dd6d858
+     - sign-off, whole (``signoff run`` and every project script)
+     - +21.4
+     - 0
+     - +23.0 SS, +5.2 FF
+     - 0 congested edges
+     - 0 router violations
+     - 7,749
+     - 322.65 x 64.53

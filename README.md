@@ -9,36 +9,53 @@ constant latency. Its configuration comes over an 8-bit register ring on its
 own 125 MHz clock. The design is one flat level of about 50,000 placed cells
 plus eight SRAM macros on a 5:1 strip.
 
-![Placed layout](runs/2026-12-24-stage-balance/layout.png)
+![Routed layout](runs/2026-12-24-l90-signoff/layout.png)
 
-**Status: not signed off.** The RTL, the reference model and the testbench
-are complete, and the full-size design is placed on its floorplan with setup
-met at SS. Scripts for scan stitching, the clock tree, routing, the ECO stage
-and the GDS exist as a first pass, tried only on an older database
-(`runs/2026-12-24-backend-first-pass`): they have not run on this design, so
-no routed timing, GDS or whole sign-off run exists yet, and the RTL is not
-frozen. Figures below come from commit dd6d858 and the runs
-named in the table; `runs/README.rst` lists every run.
+**Status: not signed off.** The RTL is frozen (RTL of commit dd6d858) with its
+outline, 322.65 x 64.53 um. The full-size design has gone through scan,
+clock tree, routing, ECO, fill and GDS, and `signoff run` has run whole on it
+(`runs/2026-12-24-l90-signoff`): 25 checks pass, among them setup and hold in
+both modes at SS, TT and FF, gate-level simulation, equivalence, power, IR
+drop, DRC, LVS and routing. It failed crossings (fixed since, and passed alone
+on the same layout), clock-pin slew (7 pins, 71 ps against 60 at TT), data
+slew (6 pins, up to 339 ps against 320) and record, and the project's stage
+balance on the routed layout is 146.9 ps against 136. The ECO stage has since
+gained leaf-clock splitting and driver upsizing for the two slew misses; no
+sign-off run has confirmed them, and the clean `make signoff` of commit
+f12cc8d was stopped at the end of the session in its ECO stage, so
+`runs/signoff.csv` is not written. Every open miss is a row of
+`signoff/pending`. Figures below name the run and commit that made them.
+
+### Closed and open
+
+Closed: specification, model, RTL, bench, coverage and mutants (milestone 1);
+scan stitching with a scan-enable tree, the clock tree with mirrored arms and
+SRAM clock pins on the register tree, routing, ECO, fill and GDS scripts; port
+skew; RTL freeze and outline. Open (milestone 2): the slew and clock-slew
+misses, stage balance on the routed layout, a clean `make signoff` run end to
+end, and `runs/signoff.csv`.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Clock `clk_cfr` | 1105.92 MHz (904.2 ps) | placed WNS +72.7 ps, TNS 0 at SS, 5% OCV, 27 ps uncertainty, ideal clocks | `runs/2026-12-24-stage-balance` |
-| Setup after routing, SS; hold at SS and FF | met | not run yet | |
+| Setup after routing; hold | met in both modes at SS, TT, FF | setup +21.4 ps at SS, hold +5.2 ps at FF (sign-off slack 36 of 36) | `runs/2026-12-24-l90-signoff` |
 | Throughput | 1 sample per cycle | 1.000 | bench, `+test=workload` |
-| Latency | constant, at most 96 cycles, same in RTL and netlist | 90 in every run (RTL); netlist not simulated yet | bench, all 12 runs |
+| Latency | constant, at most 96 cycles, same in RTL and netlist | 90 in every run (RTL); synthesized and final netlists pass the same bench (sign-off gatesim, `runs/2026-12-24-l90-signoff`) | bench, all 12 runs |
 | Bit-exact against the reference model | every sample | all 12 runs pass | bench |
 | Mutants | 26 of 30, 14 of 20 | passed on the RTL of dd6d858; 4 survivors, each explained in `model/README.rst` | `signoff --only mutants` |
 | Coverage | 90% lines and branches | passed on the RTL of dd6d858 | `signoff --only coverage` |
 | Size | about 50,000 placed cells | 51,961 placed (52,794 synthesized), NUM_GEN = 6 | `runs/2026-12-24-stage-balance` |
 | SLVT share | at most 25% | 13.0% placed, 17.2% synthesized | same |
-| Outline | 5:1, 54% starting utilization | 322.65 x 64.53 um, 54.2% | same |
-| Stage balance | spread at most 136 ps | 110 ps at placement, ideal clocks (peak path and generators, SRAM read excepted; 216 ps with the combine, not judged) | same |
+| Outline | 5:1, 54% starting utilization | 322.65 x 64.53 um, 54.2%, frozen | `runs/2026-12-24-stage-balance` |
+| Stage balance | spread at most 136 ps | 110 ps at placement, ideal clocks (`runs/2026-12-24-stage-balance`); 146.9 ps on the routed layout (open) | `runs/2026-12-24-l90-signoff` |
 | Pins | west and east edges only | as planned | `scripts/check_floorplan` |
-| Static IR drop | at most 3% per rail | not run yet | |
-| Port-register skew | within 30 ps of the mean at SS and FF | not run yet (no clock tree) | |
-| Sign-off | SIGNOFF PASS | not run whole yet | |
+| Static IR drop | at most 3% per rail | passes (sign-off ir); estimate, SRAM power from typical views | `runs/2026-12-24-l90-signoff` |
+| Port-register skew | within 30 ps of the mean at SS and FF | worst 3.6 ps (`scripts/port_skew`) | `runs/2026-12-24-l90-signoff` |
+| Clock-pin slew | at most 60 ps at TT | 71.4 ps, 7 of 5751 pins over (open) | `runs/2026-12-24-l90-signoff` |
+| Pin slew | Liberty's 320 ps | 339.2 ps, 6 pins over (open) | same |
+| Sign-off | SIGNOFF PASS | FAIL: 25 passed; crossings (fixed since), clocks, electrical, record | same |
 
 ## Building and testing
 
@@ -60,7 +77,8 @@ Other targets:
 | `make stage-balance` | per-stage worst setup slack table of the peak path and generators |
 | `make four-state` | four-state Icarus simulation: no output unknown after reset |
 | `make lint`, `make check-vt` | Verilator lint; SLVT share of the placed cells |
-| `make scan`, `cts`, `groute`, `droute`, `eco`, `final` | the back half, first pass (see the status above) |
+| `make scan`, `cts`, `groute`, `droute`, `eco`, `final` | the back half, one stage each |
+| `make signoff` | rebuilds to GDS, runs `signoff run` whole and every project script, and prints a summary; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before long runs.
