@@ -217,7 +217,7 @@ $(BUILD)/6_final_stages.csv: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 		tail -n 30 $(LOGS)/stage-table.log; echo "stage-table: FAILED"; exit 1; fi; \
 	tail -n 1 $(LOGS)/stage-table.log
 
-$(BUILD)/views.inputs: $(COMMON) flow/views.tcl flow/abstract.tcl flow/stages.tcl scripts/check_views $(SDC) \
+$(BUILD)/views.inputs: $(COMMON) flow/views.tcl flow/abstract.tcl flow/stages.tcl scripts/check_views scripts/ring_hold $(SDC) \
 		constraints/shift.sdc $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final_stages.csv FORCE
 	$(stamp)
 
@@ -229,6 +229,8 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.inputs
 	$(call run_stage,abstract,$(OPENROAD) flow/abstract.tcl)
 	$(call run_stage,views-check,scripts/check_views $(BUILD)/views)
 	@grep '^check_views' $(LOGS)/views-check.log
+	$(call run_stage,ring-hold,scripts/ring_hold $(BUILD)/views)
+	@grep '^ring_hold' $(LOGS)/ring-hold.log
 
 # Sign-off
 # Every check runs even when one before it fails, and the target fails if any did.
@@ -241,6 +243,10 @@ endef
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run (commit it afterwards).
 SIGNOFF_ARGS ?=
+
+# RUN names the run record that the stage table belongs to (make signoff RUN=2026-12-25-release).
+RUN ?=
+export RUN_NAME = $(RUN)
 
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 	@failed=0; \

@@ -303,3 +303,18 @@ proc report_filled_placement {path} {
     puts $report [format "%-28s %.1f%%" "utilization" [expr {100.0 * $used * $dbu * $dbu / ([$core dx] * double([$core dy]))}]]
     close $report
 }
+
+# Name the commit and run that a generated table comes from
+# The commit is the checkout's, marked when tracked files differ from it outside runs/, which
+# make signoff SIGNOFF_ARGS=--record rewrites, and the run is the one that make names with RUN.
+proc build_origin {} {
+    if {[catch {exec git rev-parse --short=7 HEAD 2>/dev/null} commit]} {
+        set commit "unknown (not a git checkout)"
+    } elseif {[catch {exec git status --porcelain --untracked-files=no -- . :!runs 2>/dev/null} changes]} {
+        append commit " (its state could not be read)"
+    } elseif {$changes ne ""} {
+        append commit " with uncommitted changes"
+    }
+    set run [expr {[info exists ::env(RUN_NAME)] && $::env(RUN_NAME) ne "" ? $::env(RUN_NAME) : "not named"}]
+    return "commit $commit, run $run"
+}
