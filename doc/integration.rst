@@ -31,7 +31,7 @@ shape in um from the die's south edge. A bus is given as one row when its bits
 follow each other on one edge and layer, with the position of every bit from
 the first bit named to the last, or the first, the last and the pitch when
 the pitch is even. The table is written by ``scripts/pin_table`` from the
-routed database of run 2026-12-24-recut-signoff.
+routed database of run 2026-12-25-release-1.0.
 
 .. include:: pins.rst
 
@@ -110,14 +110,14 @@ Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6
 hold the ``clk_cfr`` flops and chain 7 the ``ring_clk`` flops. Hold
 ``scan_en`` at 0 in functional mode and at 1 to shift. The table is written by
 ``scripts/scan_table`` from the scan chain list of the build of run
-2026-12-24-recut-signoff.
+2026-12-25-release-1.0.
 
 .. include:: scan_chains.rst
 
 Power and IR drop
 -----------------
 
-The figures below are those of run 2026-12-24-recut-signoff. Power is taken
+The figures below are those of run 2026-12-25-release-1.0. Power is taken
 at TT in the functional mode over the testbench's sustained workload, with
 both clocks at their sign-off periods. Its activity comes from a simulation
 without cell delays, so glitch power is left out. IR drop is the block's own static drop
@@ -156,7 +156,10 @@ empty, the LEF's macro does not have the die's size, a Liberty view does not
 parse, lacks a pin of the LEF or has an output without a clock-to-output arc,
 a clock-to-output delay or clock latency is not longer at SS than at FF, the
 netlist does not link, a mode's SDC reads another file or does not hold
-``scan_en`` as its mode needs, or a SPEF leaves a driver partly unannotated.
+``scan_en`` as its mode needs, a SPEF leaves a driver partly unannotated, or
+a table does not name its commit and run. ``scripts/ring_hold`` then times
+two instances chained on the ring from the Liberty views, as described
+below.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +194,8 @@ netlist does not link, a mode's SDC reads another file or does not hold
        below
      - ``write_timing_model``, one session a corner
    * - ``cfr_engine_stages.csv``
-     - worst setup slack into each pipeline stage at SS
+     - worst setup slack into each pipeline stage at SS, with the spread and
+       the excepted SRAM paths
      - ``scripts/stage_balance.tcl`` on the final database
    * - ``cloned_registers.csv``
      - the scheduler's per-generator start and error registers
@@ -224,14 +228,41 @@ assume either way before you add your own.
 
 A hold arc in a view is the requirement at the pin itself. At your top the
 delay of the cell and wire that drive the pin is part of the data arrival, so
-it adds to the hold slack. Time the ``ring_in_*`` pins with their real
-drivers for this reason. In run 2026-12-24-recut-signoff the FF view, timed
-without drivers, reads a worst hold slack of +0.7 ps (-0.8 ps at
-``ring_in_data[1]`` in the run before the recut). The block's sign-off, with
-its BUFx4_ASAP7_75t_L driver on each pin, passes it. In
-the ring each ``ring_in_*`` pin is driven by the ``ring_out_*`` register of
-the previous instance, whose clock-to-output arc is in the same view. The
-skew of ``ring_clk`` between the two instances counts against that delay.
+it adds to the hold slack. The FF view timed without drivers reads a worst
+hold slack of +0.3 ps inside the block (run 2026-12-25-release-1.0). The
+block's sign-off, with a BUFx4_ASAP7_75t_L driver on each input, passes it.
+
+Ring timing with the real drivers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ring each ``ring_in_*`` pin is driven by the ``ring_out_*`` register
+of the previous instance, whose clock-to-output arc is in the same view.
+``scripts/ring_hold`` chains two instances from each corner's view, with no
+wire between them and ``ring_clk`` reaching both ``ring_clk`` pins at the
+same time, and times the second instance's ``ring_in_*`` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Hold slack at ``ring_in_*``
+     - Setup slack at ``ring_in_*``
+   * - FF
+     - +196.9 ps (``ring_in_data[0]``)
+     - +7,761.2 ps
+   * - SS
+     - +333.6 ps (``ring_in_data[4]``)
+     - +7,577.0 ps
+
+The hold slack is the skew of ``ring_clk`` that your top may allow between
+neighbouring instances, with the receiving instance's clock late. The wire
+between them adds to it. Time the views with propagated clocks. With an
+ideal clock, OpenSTA takes each view's own clock tree delay (its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, 52 to 64 ps on
+``ring_clk`` at FF) off the launch and the check, which reads +207.7 ps on
+the same chain at FF. The first instance's ``ring_in_*`` pins are driven by
+the host, whose driver is not known here. Time that path against the FF
+view's hold arcs, which require up to 36.5 ps at ``ring_in_*``.
 
 Stage slack and cloned registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,22 +270,27 @@ Stage slack and cloned registers
 ``cfr_engine_stages.csv`` has one row per pipeline stage from cycle 1 to the
 output registers: its cycle, its kind, its register count, the worst setup
 slack into it at SS in the functional mode, and the endpoint and startpoint
-of that path. Paths into and out of the SRAMs are excepted, and scan inputs
-are left out, because shift paths belong to the shift mode. Stages of kind
-``wire`` only copy the stage before through buffers. They carry their path
-delay and longest register-to-register distance, and are not part of the
-spread between stages.
+of that path. Paths into the SRAMs and out of them are excepted. The last
+column marks each stage that has such paths (the pulse SRAMs' inputs in
+cycle 17, their reads into cycle 18). Scan inputs are left out, because
+shift paths belong to the shift mode. Stages of kind ``wire`` only copy the
+stage before through buffers. They carry their path delay and longest
+register-to-register distance, and are not part of the spread between
+stages. The first two lines give the database, commit and run the table
+comes from, and the spread over the logic stages.
 
 ``cloned_registers.csv`` lists the scheduler's per-generator start and error
 registers (``u_sched.gen_start_q`` and ``u_sched.gen_error_q``). Each row
 gives the cell and its position, the generator and the ``gen_slice`` that it
 serves, the register that it copies, the span of the cells that it drives,
-and its worst setup slack at SS in the functional mode. A note on the first
-line says which database it was written from. Since the recut the start
-registers only enable the error copies, so the placer puts each beside the
-error copies of its generator (x = 123 to 281 um in run
-2026-12-24-recut-signoff), no longer together near the scheduler. Their
-paths keep at least 272.7 ps of setup slack.
+and its worst setup slack at SS in the functional mode. The first line names
+the database, commit and run. The second says where the start registers sit
+and why. Since the recut each start register only enables its generator's
+error copies, so the placer puts it among them beside its slice, at x = 123
+to 281 um with at least 273.9 ps of setup slack in run
+2026-12-25-release-1.0. Before the recut they drove the generators' start
+logic from the scheduler and sat together at x = 85 to 115 um, with 48.3 ps
+at worst (run 2026-12-24-signoff-pass).
 
 The SRAM cells in the GDS are empty, because the kit's SRAM abstracts have no
 layout.

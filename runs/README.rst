@@ -108,3 +108,13 @@ is 5:1 at 54% starting utilization. Each run's record is in its folder.
      - 0 router violations
      - 7,945
      - 322.65 x 64.53
+   * - ``2026-12-25-release-1.0``
+     - b2e5959 (release 1.0), clean clone, ``make signoff``, ``signoff run --release``, ``make views``
+     - SIGNOFF PASS, also at ``--release``; every project script and every view check passes
+     - +28.0
+     - 0
+     - +10.9 SS, +0.3 FF
+     - 0 congested edges
+     - 0 router violations
+     - 7,945
+     - 322.65 x 64.53
