@@ -94,9 +94,9 @@ with the committed ones, runs the sign-off tool's function checks (lock,
 design, bench, coverage and mutants), takes the design through synthesis,
 floorplan, power grid and placement, and holds the placed database to the
 floorplan targets, the stage balance and, with `signoff run --early`, to its
-constraints. On a clean clone of commit b2e5959 with an empty home directory
-it passed in 1,255 s (20.9 min), beside the release build on the same
-machine.
+constraints. On a clean clone of commit 0762497 with an empty home directory
+it passed in 881 s (14.7 min), and on one of b2e5959 in 1,255 s beside the
+release build on the same machine.
 
 Other targets:
 
