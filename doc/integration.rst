@@ -222,9 +222,31 @@ port, and with 5 fF on every input and 5 fF on every output. Each file's
 ``comment`` attribute records this. The inputs carry no driver so that your
 top applies its own. Each view is written with only its own corner loaded,
 because with both loaded the fast view would take the slow clock-to-output
-and hide hold misses at your top. Whether ``write_timing_model`` folds the
-block's own 5% timing derates into the arcs has not been checked, so do not
-assume either way before you add your own.
+and hide hold misses at your top.
+
+The views carry neither the block's 5% timing derates nor its clock
+uncertainty, so apply your own at the top. ``scripts/view_margins`` shows
+this on the setup arcs of ``s_axis_tvalid`` in the SS view of run
+2026-12-25-release-1.0. Other arcs were not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup requirement at ``s_axis_tvalid``, SS
+     - Rise
+     - Fall
+   * - Liberty view
+     - -218.7 ps
+     - -211.0 ps
+   * - Block, with derates and uncertainty, as signed off
+     - -169.2 ps
+     - -160.7 ps
+   * - Block, with the uncertainty only
+     - -191.7 ps
+     - -184.0 ps
+   * - Block, with neither
+     - -218.7 ps
+     - -211.0 ps
 
 A hold arc in a view is the requirement at the pin itself. At your top the
 delay of the cell and wire that drive the pin is part of the data arrival, so

@@ -129,7 +129,9 @@ write the run's name into both tables. One extraction rule set serves both
 SPEF corners.
 
 `scripts/pin_table` and `scripts/scan_table` regenerate the pin and scan
-chain tables of the integration notes from a build.
+chain tables of the integration notes from a build, and
+`scripts/view_margins` shows that the Liberty views carry neither the
+block's derates nor its clock uncertainty.
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before long runs.
