@@ -15,7 +15,8 @@ three commands in turn:
 Each passed. ``runs/signoff.csv`` is the one that the first command wrote.
 The commits after b2e5959 change documents and run records, and the line in
 which ``scripts/check_views`` prints a stage table's run name, which stopped
-at the first dot of the name.
+at the first dot of the name. They also add ``scripts/view_margins``, which
+reads the views of this build and which no make target runs.
 
 .. image:: layout.png
 

@@ -18,7 +18,8 @@ folder and an empty home directory, ran `make signoff SIGNOFF_ARGS=--record`
 then `signoff run signoff/cfr_engine.toml --release`, then `make views`, and
 each passed (`runs/2026-12-25-release-1.0`, figures in `runs/signoff.csv`).
 The commits after b2e5959 change documents, run records and one printed line
-of `scripts/check_views`. Power, IR drop and every path through an SRAM rest
+of `scripts/check_views`, and add `scripts/view_margins`, which reads the
+views and which no make target runs. Power, IR drop and every path through an SRAM rest
 on the SRAMs' typical-only views and are estimates.
 
 ### Closed and open
