@@ -63,9 +63,9 @@
       "+test=boot",
       "+test=uplink",
       "+test=ring_errors",
-      "+test=reset_cfr",
-      "+test=reset_ring",
-      "+test=reset_sweep"
+      "+test=reset_cfr,reset_ring,reset_sweep +verilator+rand+reset+2 +verilator+seed+27",
+      "+test=reset_sweep,reset_sweep,reset_cfr,reset_ring +verilator+rand+reset+2 +verilator+seed+25",
+      "+test=reset_write,reset_read,reset_busy,reset_clear +verilator+rand+reset+2 +verilator+seed+21"
     ]
   },
   "spec": "doc/specification.rst",

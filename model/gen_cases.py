@@ -310,6 +310,12 @@ STATUS_WINDOW = [
 ]
 WINDOW_BITS = 0x05
 
+# Read data are judged at every corner of the window, with either side's synchronizer early or late.
+WINDOW_CORNERS = STATUS_WINDOW + [
+    model.Timing(ring_sync=2, cfr_sync=3, perform_delay=2, access_delays=HANDSHAKE_DELAYS),
+    model.Timing(ring_sync=3, cfr_sync=2, perform_delay=2, access_delays=HANDSHAKE_DELAYS),
+]
+
 
 def status_lines(stim):
     """Ring output lines that carry the status byte of a STATUS packet taken by the node."""
@@ -320,15 +326,48 @@ def status_lines(stim):
     return lines
 
 
-def judge_window(stim, base, ring_mask):
+def judge_window(stim, base, ring_mask, ends):
     """Take status bits 0 and 2 from the fast end of the window and check them where both ends agree."""
-    ends = [model.simulate(stim, timing) for timing in STATUS_WINDOW]
     for _, line in status_lines(stim):
         if not base.ring_valid[line] or not all(end.ring_valid[line] for end in ends):
             continue
         fast, slow = ends[0].ring_data[line], ends[1].ring_data[line]
         base.ring_data[line] = (base.ring_data[line] & ~WINDOW_BITS) | (fast & WINDOW_BITS)
         ring_mask[line] = (ring_mask[line] & ~WINDOW_BITS) | (WINDOW_BITS & ~(fast ^ slow))
+
+
+def judge_read_backs(stim, base, ring_mask, corners):
+    """Replace the sweep's mask on read data by the values that the window's corners give.
+
+    A read-data word that the sweep leaves partly masked is expected exactly when every
+    corner returns one value, and is otherwise listed with each value that a corner returns.
+    Words that some corner cannot know (no READ yet) keep their mask.
+    """
+    outcomes = {}
+    for _, line in status_lines(stim):
+        words = range(line + 1, line + 5)
+        if words[-1] >= stim.ring_cycles or not all(base.ring_valid[u] for u in words):
+            continue
+        if all(ring_mask[u] == 0xFF for u in words):
+            continue
+        values = []
+        for corner in corners:
+            if not all(corner.ring_valid[u] and corner.ring_mask[u] == 0xFF for u in words):
+                values = None
+                break
+            value = 0
+            for u in words:
+                value = value << 8 | corner.ring_data[u]
+            if value not in values:
+                values.append(value)
+        if values is None:
+            continue
+        for position, u in enumerate(words):
+            base.ring_data[u] = (values[0] >> (24 - 8 * position)) & 0xFF
+            ring_mask[u] = 0xFF
+        if len(values) > 1:
+            outcomes[words[0]] = values
+    return outcomes
 
 
 def run_case(case):
@@ -351,9 +390,11 @@ def run_case(case):
             mask &= other.ring_mask[u] & ~(other.ring_data[u] ^ base.ring_data[u])
         ring_mask.append(mask & 0xFF)
     mask_open_edges(stim, results, ring_mask)
-    judge_window(stim, base, ring_mask)
-    check_scenario(case, results, ring_mask)
-    return base, ring_mask
+    corners = [model.simulate(stim, timing) for timing in WINDOW_CORNERS]
+    judge_window(stim, base, ring_mask, corners[:2])
+    outcomes = judge_read_backs(stim, base, ring_mask, corners)
+    check_scenario(case, results, ring_mask, outcomes)
+    return base, ring_mask, outcomes
 
 
 def mask_open_edges(stim, results, ring_mask):
@@ -380,7 +421,7 @@ def signed16(value):
     return value - 0x10000 if value & 0x8000 else value
 
 
-def check_scenario(case, results, ring_mask):
+def check_scenario(case, results, ring_mask, outcomes):
     base = results[0]
     for start, expect in case.statuses:
         line = start + 3
@@ -389,6 +430,9 @@ def check_scenario(case, results, ring_mask):
         status = base.ring_data[line]
         for name, value in expect.items():
             if name == "data":
+                if start + 4 in outcomes:
+                    raise Failure("%s: STATUS at ring %d read data depend on the crossing: %s"
+                                  % (case.name, start, " ".join("%08x" % v for v in outcomes[start + 4])))
                 for position in range(4):
                     line_data = start + 4 + position
                     byte = (value >> (24 - 8 * position)) & 0xFF
@@ -442,7 +486,7 @@ def check_scenario(case, results, ring_mask):
             raise Failure("%s: peak at %d gave %r, expected %r" % (case.name, n, got, outcome))
 
 
-def write_case(case, result, ring_mask, case_dir=CASE_DIR):
+def write_case(case, result, ring_mask, outcomes, case_dir=CASE_DIR):
     folder = os.path.join(case_dir, case.name)
     os.makedirs(folder, exist_ok=True)
     stim = case.stim
@@ -464,16 +508,20 @@ def write_case(case, result, ring_mask, case_dir=CASE_DIR):
                         for t in range(stim.cycles)])
     dump("ring.hex", ["%03x" % (stim.ring_data[r] | stim.ring_valid[r] << 8 | stim.ring_rst_n[r] << 9)
                       for r in range(stim.ring_cycles)])
+    marked = {first + position for first in outcomes for position in range(4)}
     lines = []
     for r in range(stim.ring_cycles):
         valid = result.ring_valid[r]
         mask = ring_mask[r] if valid else 0
         data = result.ring_data[r] & mask
-        lines.append("%05x" % (data | valid << 8 | mask << 9 | int(result.ring_check[r]) << 17))
+        lines.append("%05x" % (data | valid << 8 | mask << 9 | int(result.ring_check[r]) << 17
+                               | int(r in marked) << 18))
     dump("ring_expect.hex", lines)
+    dump("outcomes.hex", ["%04x%08x" % (first, value)
+                          for first in sorted(outcomes) for value in outcomes[first]])
 
 
-def summary(case, result, ring_mask):
+def summary(case, result, ring_mask, outcomes):
     peaks = result.peaks
     pulses = sum(1 for p in peaks if isinstance(p[1], int))
     busy = sum(1 for p in peaks if p[1] == "busy")
@@ -483,9 +531,9 @@ def summary(case, result, ring_mask):
     corrected = sum(1 for u in range(stim.cycles)
                     if result.out_valid[u] and result.out_data[u] != stim.data[u - model.LATENCY])
     return ("%-12s %6d clk_cfr %5d ring_clk  peaks %4d pulses %4d busy drops %3d policy drops %3d"
-            "  corrected samples %5d  requests %3d  masked ring bytes %d"
+            "  corrected samples %5d  requests %3d  masked ring bytes %d  read-backs with outcomes %d"
             % (case.name, stim.cycles, stim.ring_cycles, len(peaks), pulses, busy, policy,
-               corrected, len(result.performed), masked))
+               corrected, len(result.performed), masked, len(outcomes)))
 
 
 CASES = {}
@@ -499,9 +547,9 @@ def case(function):
 def build(name, out):
     built = CASES[name]()
     built.finish()
-    result, ring_mask = run_case(built)
-    write_case(built, result, ring_mask, out)
-    return summary(built, result, ring_mask)
+    result, ring_mask, outcomes = run_case(built)
+    write_case(built, result, ring_mask, outcomes, out)
+    return summary(built, result, ring_mask, outcomes)
 
 
 # The long reset cases start first, so that the short ones fill the other workers.

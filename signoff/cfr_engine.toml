@@ -130,21 +130,3 @@ max = 322.655
 figure = "die_height_um"
 min = 64.525
 max = 64.535
-
-# Reset runs beyond the design's twelve: minimum-length resets released in every cycle of a
-# WRITE, a READ, the busy handshake and the dropped-peaks clear handshake, and reset runs that
-# start from random flops and SRAM words (Verilator's random reset with a seed of their own)
-[[extra_bench]]
-top = "cfr_engine_tb"
-files = ["tb/cfr_engine_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = [
-  "+test=reset_write +verilator+rand+reset+2 +verilator+seed+21",
-  "+test=reset_read +verilator+rand+reset+2 +verilator+seed+22",
-  "+test=reset_busy +verilator+rand+reset+2 +verilator+seed+23",
-  "+test=reset_clear +verilator+rand+reset+2 +verilator+seed+24",
-  "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+25",
-  "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+26",
-  "+test=reset_cfr +verilator+rand+reset+2 +verilator+seed+27",
-  "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+28",
-]

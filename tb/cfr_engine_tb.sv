@@ -10,6 +10,9 @@ module cfr_engine_tb;
   localparam int INFO_WORDS = 7;
   localparam int REPORT_LIMIT = 8;
   localparam int PROGRESS_INTERVAL = 10000;
+  localparam int MAX_OUTCOMES = 4096;
+  localparam longint CASE_GAP_PS = 10_000;
+  localparam longint WATCHDOG_MARGIN_PS = 2_000_000;
 
   // ring output rules, one per ring input cycle
   localparam logic [2:0] RULE_NONE = 3'd0;
@@ -29,6 +32,7 @@ module cfr_engine_tb;
     CHECK_RING_RESET,
     CHECK_UNKNOWN,
     CHECK_THROUGHPUT,
+    CHECK_READ_BACK,
     CHECK_COUNT
   } check_t;
 
@@ -78,10 +82,14 @@ module cfr_engine_tb;
   logic [47:0] stimulus [0:MAX_CFR_CYCLES-1];
   logic [35:0] expected [0:MAX_CFR_CYCLES-1];
   logic [11:0] ring_stimulus [0:MAX_RING_CYCLES-1];
-  logic [19:0] ring_expected [0:MAX_RING_CYCLES-1];
+  logic [23:0] ring_expected [0:MAX_RING_CYCLES-1];
+  logic [51:0] outcomes [0:MAX_OUTCOMES-1];
 
+  string  test_list;
   string  test_name;
   string  case_dir;
+  string  case_names [$];
+  longint case_base_ps;
   real    period_ns;
   real    cfr_period_ps;
   longint ring_period_ps;
@@ -114,6 +122,19 @@ module cfr_engine_tb;
   logic [2:0] ring_rule [0:MAX_RING_CYCLES-1];
   logic [7:0] ring_rule_byte [0:MAX_RING_CYCLES-1];
 
+  // read-back state
+  int          outcome_lines;
+  int          outcome_first [int];
+  int          outcome_total [int];
+  logic [31:0] read_word;
+  int          read_start;
+
+  // run totals over the cases
+  int    run_cycles;
+  int    run_latency_min;
+  int    run_latency_max;
+  int    run_latency_count;
+
   int    error_count [CHECK_COUNT];
   int    checked_count [CHECK_COUNT];
   string check_name [CHECK_COUNT];
@@ -121,15 +142,24 @@ module cfr_engine_tb;
   // timing helpers
 
   function automatic longint cfr_rise_ps(int cycle);
-    return longint'((real'(cycle) + 0.5) * cfr_period_ps);
+    return case_base_ps + longint'((real'(cycle) + 0.5) * cfr_period_ps);
   endfunction
 
   function automatic longint cfr_fall_ps(int cycle);
-    return longint'(real'(cycle) * cfr_period_ps);
+    return case_base_ps + longint'(real'(cycle) * cfr_period_ps);
   endfunction
 
   function automatic longint ring_rise_ps(int cycle);
-    return ring_first_edge_ps + longint'(cycle) * ring_period_ps;
+    return case_base_ps + ring_first_edge_ps + longint'(cycle) * ring_period_ps;
+  endfunction
+
+  // end of a case's last clock phase, from its own base
+  function automatic longint case_length_ps();
+    longint cfr_end_ps;
+    longint ring_end_ps;
+    cfr_end_ps = longint'(real'(cfr_cycles) * cfr_period_ps);
+    ring_end_ps = ring_first_edge_ps + (longint'(ring_cycles) - 1) * ring_period_ps + ring_period_ps / 2;
+    return (ring_cycles > 0 && ring_end_ps > cfr_end_ps) ? ring_end_ps : cfr_end_ps;
   endfunction
 
   task automatic advance_to(longint when_ps);
@@ -175,32 +205,19 @@ module cfr_engine_tb;
     $fclose(handle);
   endtask
 
-  task automatic load_case();
+  // read and check a case's info.hex
+  task automatic read_info();
     int lines;
 
     require_file("info.hex");
-    require_file("stim.hex");
-    require_file("expect.hex");
-    require_file("ring.hex");
-    require_file("ring_expect.hex");
-
     for (int index = 0; index <= INFO_WORDS; index++)
       info[index] = 36'hF_0000_0000;
-    for (int index = 0; index < MAX_CFR_CYCLES; index++) begin
-      stimulus[index] = 48'hF000_0000_0000;
-      expected[index] = 36'hC_0000_0000;
-    end
-    for (int index = 0; index < MAX_RING_CYCLES; index++) begin
-      ring_stimulus[index] = 12'hF00;
-      ring_expected[index] = 20'hF0000;
-    end
-
     $readmemh({case_dir, "/info.hex"}, info);
     lines = 0;
     while (lines <= INFO_WORDS && info[lines][35:32] == 4'h0)
       lines++;
     if (lines < INFO_WORDS)
-      fail_run($sformatf("info.hex holds %0d words, %0d needed", lines, INFO_WORDS));
+      fail_run($sformatf("%s: info.hex holds %0d words, %0d needed", test_name, lines, INFO_WORDS));
 
     cfr_cycles = int'(info[0][31:0]);
     ring_cycles = int'(info[1][31:0]);
@@ -208,45 +225,109 @@ module cfr_engine_tb;
     ring_first_edge_ps = longint'(info[3][31:0]);
     workload_run = info[4][0];
     ring_vectors_on = info[4][1];
+
+    if (info[0][31:0] > MAX_CFR_CYCLES || cfr_cycles < 1)
+      fail_run($sformatf("%s: clk_cfr cycle count %0d is outside 1 to %0d", test_name, info[0][31:0], MAX_CFR_CYCLES));
+    if (info[1][31:0] > MAX_RING_CYCLES)
+      fail_run($sformatf("%s: ring_clk cycle count %0d is over %0d", test_name, info[1][31:0], MAX_RING_CYCLES));
+    if (ring_period_ps < 2)
+      fail_run($sformatf("%s: ring_clk period of %0d ps is not usable", test_name, ring_period_ps));
+    if (info[5][31:0] != LATENCY)
+      fail_run($sformatf("%s: case was made for L = %0d, the engine has L = %0d", test_name, info[5][31:0], LATENCY));
+  endtask
+
+  task automatic load_case();
+    int lines;
+    int start;
+
+    require_file("stim.hex");
+    require_file("expect.hex");
+    require_file("ring.hex");
+    require_file("ring_expect.hex");
+    require_file("outcomes.hex");
+    read_info();
     $display("case %s: %0d clk_cfr cycles, %0d ring_clk cycles, ring period %0d ps, first ring edge %0d ps, flags %0h, L %0d, NUM_GEN %0d",
              test_name, cfr_cycles, ring_cycles, ring_period_ps, ring_first_edge_ps,
              info[4][31:0], info[5][31:0], info[6][31:0]);
 
-    if (info[0][31:0] > MAX_CFR_CYCLES || cfr_cycles < 1)
-      fail_run($sformatf("clk_cfr cycle count %0d is outside 1 to %0d", info[0][31:0], MAX_CFR_CYCLES));
-    if (info[1][31:0] > MAX_RING_CYCLES)
-      fail_run($sformatf("ring_clk cycle count %0d is over %0d", info[1][31:0], MAX_RING_CYCLES));
-    if (ring_period_ps < 2)
-      fail_run($sformatf("ring_clk period of %0d ps is not usable", ring_period_ps));
-    if (info[5][31:0] != LATENCY)
-      fail_run($sformatf("case was made for L = %0d, the engine has L = %0d", info[5][31:0], LATENCY));
+    for (int index = 0; index < MAX_CFR_CYCLES; index++) begin
+      stimulus[index] = 48'hF000_0000_0000;
+      expected[index] = 36'hC_0000_0000;
+    end
+    for (int index = 0; index < MAX_RING_CYCLES; index++) begin
+      ring_stimulus[index] = 12'hF00;
+      ring_expected[index] = 24'hF0_0000;
+    end
+    for (int index = 0; index < MAX_OUTCOMES; index++)
+      outcomes[index] = 52'hF_0000_0000_0000;
 
     $readmemh({case_dir, "/stim.hex"}, stimulus);
     $readmemh({case_dir, "/expect.hex"}, expected);
     $readmemh({case_dir, "/ring.hex"}, ring_stimulus);
     $readmemh({case_dir, "/ring_expect.hex"}, ring_expected);
+    $readmemh({case_dir, "/outcomes.hex"}, outcomes);
 
     // check every file against its cycle count
     lines = 0;
     while (lines < MAX_CFR_CYCLES && stimulus[lines][47:44] == 4'h0)
       lines++;
     if (lines != cfr_cycles)
-      fail_run($sformatf("stim.hex holds %0d valid lines, info.hex gives %0d", lines, cfr_cycles));
+      fail_run($sformatf("%s: stim.hex holds %0d valid lines, info.hex gives %0d", test_name, lines, cfr_cycles));
     lines = 0;
     while (lines < MAX_CFR_CYCLES && expected[lines][35:34] == 2'b00)
       lines++;
     if (lines != cfr_cycles)
-      fail_run($sformatf("expect.hex holds %0d valid lines, info.hex gives %0d", lines, cfr_cycles));
+      fail_run($sformatf("%s: expect.hex holds %0d valid lines, info.hex gives %0d", test_name, lines, cfr_cycles));
     lines = 0;
     while (lines < MAX_RING_CYCLES && ring_stimulus[lines][11:10] == 2'b00)
       lines++;
     if (lines != ring_cycles)
-      fail_run($sformatf("ring.hex holds %0d valid lines, info.hex gives %0d", lines, ring_cycles));
+      fail_run($sformatf("%s: ring.hex holds %0d valid lines, info.hex gives %0d", test_name, lines, ring_cycles));
     lines = 0;
-    while (lines < MAX_RING_CYCLES && ring_expected[lines][19:18] == 2'b00)
+    while (lines < MAX_RING_CYCLES && ring_expected[lines][23:20] == 4'h0)
       lines++;
     if (lines != ring_cycles)
-      fail_run($sformatf("ring_expect.hex holds %0d valid lines, info.hex gives %0d", lines, ring_cycles));
+      fail_run($sformatf("%s: ring_expect.hex holds %0d valid lines, info.hex gives %0d", test_name, lines, ring_cycles));
+
+    // index the allowed read-back values by the line of their first byte
+    outcome_first.delete();
+    outcome_total.delete();
+    outcome_lines = 0;
+    while (outcome_lines < MAX_OUTCOMES && outcomes[outcome_lines][51:48] == 4'h0) begin
+      start = int'(outcomes[outcome_lines][47:32]);
+      if (outcome_lines > 0 && start < int'(outcomes[outcome_lines-1][47:32]))
+        fail_run($sformatf("%s: outcomes.hex line %0d is out of order", test_name, outcome_lines + 2));
+      if (!outcome_first.exists(start)) begin
+        outcome_first[start] = outcome_lines;
+        outcome_total[start] = 0;
+      end
+      outcome_total[start]++;
+      outcome_lines++;
+    end
+    if (outcome_lines == MAX_OUTCOMES)
+      fail_run($sformatf("%s: outcomes.hex holds more than %0d values", test_name, MAX_OUTCOMES - 1));
+
+    // Every word judged against outcomes needs four marked bytes, and every
+    // marked run of bytes needs its outcomes, so that neither file can drop one.
+    foreach (outcome_first[line]) begin
+      if (line + 3 >= ring_cycles)
+        fail_run($sformatf("%s: outcomes for ring line %0d run past the case", test_name, line));
+      for (int position = 0; position < 4; position++)
+        if (!ring_expected[line+position][18] || !ring_expected[line+position][17])
+          fail_run($sformatf("%s: outcomes given for ring line %0d, but line %0d is not marked", test_name, line, line + position));
+    end
+    start = -1;
+    for (int line = 0; line < ring_cycles; line++) begin
+      if (!ring_expected[line][18]) begin
+        if (start >= 0 && line - start != 4)
+          fail_run($sformatf("%s: %0d marked ring lines from %0d, a read-back word has 4", test_name, line - start, start));
+        start = -1;
+      end else if (start < 0) begin
+        start = line;
+        if (!outcome_first.exists(line))
+          fail_run($sformatf("%s: marked ring line %0d has no outcomes", test_name, line));
+      end
+    end
   endtask
 
   // Derive the expected ring output from the input stream alone. A packet is
@@ -436,6 +517,35 @@ module cfr_engine_tb;
     previous_taken_valid = sample_valid;
   endtask
 
+  // Collect the four read-data bytes of a marked word and accept the word
+  // only when it equals one of the values that outcomes.hex allows for it.
+  task automatic check_read_back(int cycle);
+    bit    found;
+    int    first;
+    string allowed;
+
+    if (cycle == 0 || !ring_expected[cycle-1][18]) begin
+      read_start = cycle;
+      read_word = 32'h0;
+    end
+    read_word = {read_word[23:0], ring_out_data};
+    if (cycle - read_start != 3)
+      return;
+
+    checked_count[CHECK_READ_BACK]++;
+    found = 0;
+    allowed = "";
+    first = outcome_first[read_start];
+    for (int index = first; index < first + outcome_total[read_start]; index++) begin
+      allowed = {allowed, (index == first) ? "" : " or ", $sformatf("%08h", outcomes[index][31:0])};
+      if (read_word === outcomes[index][31:0])
+        found = 1;
+    end
+    if (!found)
+      report(CHECK_READ_BACK, $sformatf("ring cycles %0d to %0d read back %08h, expected %s",
+                                        read_start, cycle, read_word, allowed));
+  endtask
+
   // output checks after each ring_clk edge
 
   task automatic check_ring(int cycle);
@@ -454,12 +564,16 @@ module cfr_engine_tb;
     // compare with the vectors
     if (ring_vectors_on && ring_expected[cycle][17]) begin
       checked_count[CHECK_RING_VECTOR]++;
-      mask = ring_expected[cycle][16:9];
+      mask = ring_expected[cycle][18] ? 8'h00 : ring_expected[cycle][16:9];
       if (ring_out_valid !== ring_expected[cycle][8] || (ring_out_data & mask) !== (ring_expected[cycle][7:0] & mask))
         report(CHECK_RING_VECTOR, $sformatf("ring cycle %0d expected valid %0b data %02h mask %02h, got valid %0b data %02h",
                                             cycle, ring_expected[cycle][8], ring_expected[cycle][7:0], mask,
                                             ring_out_valid, ring_out_data));
     end
+
+    // judge a read-back word against its allowed outcomes
+    if (ring_vectors_on && ring_expected[cycle][18])
+      check_read_back(cycle);
 
     if (!ring_reset_applied)
       return;
@@ -602,33 +716,77 @@ module cfr_engine_tb;
       fail_run($sformatf("watchdog: run did not finish by %0d ns", limit_ps / 1000));
   endtask
 
+  // case list
+
+  task automatic split_test_list();
+    int start;
+    start = 0;
+    for (int index = 0; index <= test_list.len(); index++) begin
+      if (index == test_list.len() || test_list[index] == ",") begin
+        if (index == start)
+          fail_run($sformatf("+test=%s has an empty case name", test_list));
+        case_names.push_back(test_list.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endtask
+
+  task automatic clear_case_state();
+    cfr_stream_done = 0;
+    ring_stream_done = 0;
+    cfr_reset_applied = 0;
+    cfr_last_reset_edge = 0;
+    cycles_out_of_reset = 0;
+    previous_taken_valid = 0;
+    previous_output_valid = 0;
+    latency_min = 1 << 30;
+    latency_max = -1;
+    latency_count = 0;
+    ring_reset_applied = 0;
+    ring_first_reset_edge = 0;
+    read_start = 0;
+    read_word = 32'h0;
+    rise_queue.delete();
+    for (int cycle = 0; cycle < MAX_CFR_CYCLES; cycle++) begin
+      taken_valid[cycle] = 0;
+      output_valid[cycle] = 0;
+    end
+    for (int index = 0; index < CHECK_COUNT; index++) begin
+      error_count[index] = 0;
+      checked_count[index] = 0;
+    end
+  endtask
+
+  task automatic sum_up_case();
+    if (workload_run)
+      measure_throughput();
+    foreach (rise_queue[index])
+      if (rise_queue[index] + LATENCY < cfr_cycles)
+        report(CHECK_LATENCY, $sformatf("input valid rise at cycle %0d never reached the output", rise_queue[index]));
+    if (latency_count == 0)
+      report(CHECK_LATENCY, "no m_axis_tvalid rise after reset, so the latency was not measured");
+    else
+      $display("latency over %0d rises: min %0d, max %0d cycles", latency_count, latency_min, latency_max);
+    if (checked_count[CHECK_READ_BACK] != outcome_first.size())
+      report(CHECK_READ_BACK, $sformatf("%0d read-back words judged, outcomes.hex lists %0d",
+                                        checked_count[CHECK_READ_BACK], outcome_first.size()));
+
+    for (int index = 0; index < CHECK_COUNT; index++)
+      $display("%s: %0d checked, %0d failed", check_name[index], checked_count[index], error_count[index]);
+
+    run_cycles += cfr_cycles;
+    run_latency_count += latency_count;
+    if (latency_count > 0 && latency_min < run_latency_min)
+      run_latency_min = latency_min;
+    if (latency_count > 0 && latency_max > run_latency_max)
+      run_latency_max = latency_max;
+  endtask
+
   // main sequence
 
-  // start the watchdog and both streams once the case is loaded
-  bit case_loaded = 0;
-  bit cfr_done = 0;
-  bit ring_done = 0;
-
   initial begin
-    wait (case_loaded);
-    watch(watchdog_ps);
-  end
-
-  initial begin
-    wait (case_loaded);
-    run_cfr();
-    cfr_done = 1;
-  end
-
-  initial begin
-    wait (case_loaded);
-    run_ring();
-    ring_done = 1;
-  end
-
-  initial begin
-    longint cfr_end_ps;
-    longint ring_end_ps;
+    longint run_length_ps;
+    longint next_base_ps;
 
     // set every bench variable, since gate runs start from random values
     clk_cfr = 1'b0;
@@ -644,27 +802,13 @@ module cfr_engine_tb;
     scan_en = 1'b0;
     scan_in = 8'h00;
     run_finished = 0;
-    cfr_stream_done = 0;
-    ring_stream_done = 0;
-    cfr_reset_applied = 0;
-    cfr_last_reset_edge = 0;
-    cycles_out_of_reset = 0;
-    previous_taken_valid = 0;
-    previous_output_valid = 0;
-    latency_min = 1 << 30;
-    latency_max = -1;
-    latency_count = 0;
-    ring_reset_applied = 0;
-    ring_first_reset_edge = 0;
-    rise_queue.delete();
-    for (int cycle = 0; cycle < MAX_CFR_CYCLES; cycle++) begin
-      taken_valid[cycle] = 0;
-      output_valid[cycle] = 0;
-    end
-    for (int index = 0; index < CHECK_COUNT; index++) begin
-      error_count[index] = 0;
-      checked_count[index] = 0;
-    end
+    case_base_ps = 0;
+    run_cycles = 0;
+    run_latency_min = 1 << 30;
+    run_latency_max = -1;
+    run_latency_count = 0;
+    case_names.delete();
+    clear_case_state();
     check_name[CHECK_VECTOR] = "m_axis vectors";
     check_name[CHECK_RING_VECTOR] = "ring_out vectors";
     check_name[CHECK_LATENCY] = "latency";
@@ -675,49 +819,62 @@ module cfr_engine_tb;
     check_name[CHECK_RING_RESET] = "ring reset";
     check_name[CHECK_UNKNOWN] = "unknown outputs";
     check_name[CHECK_THROUGHPUT] = "throughput";
+    check_name[CHECK_READ_BACK] = "read-back outcomes";
 
     // read the plusargs
-    test_name = "";
-    if (!$value$plusargs("test=%s", test_name))
+    test_list = "";
+    if (!$value$plusargs("test=%s", test_list))
       fail_run("no +test=NAME given");
     period_ns = 0.9042;
     if ($value$plusargs("period_ns=%f", period_ns) && period_ns <= 0.0)
       fail_run("+period_ns must be positive");
     cfr_period_ps = period_ns * 1000.0;
-    case_dir = {"tests/cases/", test_name};
-    $display("run %s, clk_cfr period %0.4f ns", test_name, period_ns);
+    split_test_list();
+    $display("run %s: %0d cases, clk_cfr period %0.4f ns", test_list, case_names.size(), period_ns);
 
-    load_case();
-    derive_ring_rules();
+    // arm the watchdog past the end of every case
+    run_length_ps = 0;
+    foreach (case_names[number]) begin
+      test_name = case_names[number];
+      case_dir = {"tests/cases/", test_name};
+      read_info();
+      run_length_ps += case_length_ps() + ring_period_ps + CASE_GAP_PS + 1000;
+    end
+    watchdog_ps = run_length_ps + WATCHDOG_MARGIN_PS;
+    fork
+      watch(watchdog_ps);
+    join_none
 
-    // arm the watchdog past the end of both streams
-    cfr_end_ps = cfr_fall_ps(cfr_cycles);
-    ring_end_ps = ring_rise_ps(ring_cycles - 1) + ring_period_ps / 2;
-    if (ring_cycles > 0 && ring_end_ps > cfr_end_ps)
-      $display("note: clk_cfr runs with idle inputs for the last %0d ns of the ring stream", (ring_end_ps - cfr_end_ps) / 1000);
-    watchdog_ps = (cfr_end_ps > ring_end_ps ? cfr_end_ps : ring_end_ps) + 2_000_000;
-    case_loaded = 1;
-    wait (cfr_done && ring_done);
+    // Play the cases in turn. Each starts from the state that the one before
+    // left, so only the first sees the simulator's start state.
+    foreach (case_names[number]) begin
+      test_name = case_names[number];
+      case_dir = {"tests/cases/", test_name};
+      $display("case %0d of %0d: %s from %0d ns", number + 1, case_names.size(), test_name, case_base_ps / 1000);
+      load_case();
+      derive_ring_rules();
+      clear_case_state();
+      if (ring_cycles > 0 && case_length_ps() > longint'(real'(cfr_cycles) * cfr_period_ps))
+        $display("note: clk_cfr runs with idle inputs for the last %0d ns of the ring stream",
+                 (case_length_ps() - longint'(real'(cfr_cycles) * cfr_period_ps)) / 1000);
 
-    // sum up
-    if (workload_run)
-      measure_throughput();
-    foreach (rise_queue[index])
-      if (rise_queue[index] + LATENCY < cfr_cycles)
-        report(CHECK_LATENCY, $sformatf("input valid rise at cycle %0d never reached the output", rise_queue[index]));
-    if (latency_count == 0)
-      report(CHECK_LATENCY, "no m_axis_tvalid rise after reset, so the latency was not measured");
-    else
-      $display("latency over %0d rises: min %0d, max %0d cycles", latency_count, latency_min, latency_max);
+      fork
+        run_cfr();
+        run_ring();
+      join
 
-    for (int index = 0; index < CHECK_COUNT; index++)
-      $display("%s: %0d checked, %0d failed", check_name[index], checked_count[index], error_count[index]);
-    $display("FIGURE cycles %0d", cfr_cycles);
-    if (latency_count > 0)
-      $display("FIGURE latency_cycles %0d", (latency_max != LATENCY) ? latency_max : latency_min);
+      sum_up_case();
+      if (total_errors() > 0)
+        fail_run($sformatf("%0d mismatches in case %s of run %s", total_errors(), test_name, test_list));
 
-    if (total_errors() > 0)
-      fail_run($sformatf("%0d mismatches in run %s", total_errors(), test_name));
+      // start the next case on a whole nanosecond after a short gap
+      next_base_ps = longint'($realtime * 1000.0) + CASE_GAP_PS;
+      case_base_ps = ((next_base_ps + 999) / 1000) * 1000;
+    end
+
+    $display("FIGURE cycles %0d", run_cycles);
+    if (run_latency_count > 0)
+      $display("FIGURE latency_cycles %0d", (run_latency_max != LATENCY) ? run_latency_max : run_latency_min);
     run_finished = 1;
     $display("BENCH PASS");
     $finish;
