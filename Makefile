@@ -257,6 +257,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 	$(call signoff_check,scan_shift_sim,scripts/scan_shift_sim $(BUILD)/6_final.v $(BUILD)/scan_chains.tsv $(BUILD)/scan_sim) \
 	$(call signoff_check,port_skew,scripts/port_skew $(BUILD)/6_final.odb $(BUILD)/6_final.spef) \
 	$(call signoff_check,sram_margin,scripts/sram_margin $(BUILD)/6_final.odb $(BUILD)/6_final.spef) \
+	$(call signoff_check,hold_margin,scripts/hold_margin $(BUILD)/6_final.odb $(BUILD)/6_final.spef) \
 	$(call signoff_check,stage_balance,scripts/stage_balance.tcl $(BUILD)/6_final.odb $(BUILD)/6_final.spef) \
 	$(call signoff_check,check_vt,scripts/check_vt $(BUILD)/6_final.odb) \
 	$(call signoff_check,four_state_sim,scripts/four_state_sim) \

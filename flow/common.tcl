@@ -318,3 +318,44 @@ proc build_origin {} {
     set run [expr {[info exists ::env(RUN_NAME)] && $::env(RUN_NAME) ne "" ? $::env(RUN_NAME) : "not named"}]
     return "commit $commit, run $run"
 }
+
+# Clock-pin slew of every register and SRAM at one corner, slowest first, in ps
+proc clock_pin_slews {corner} {
+    set scenes [sta::find_scenes $corner]
+    set pins [concat [all_registers -clock_pins] \
+        [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "is_clock"]]
+    set slews {}
+    foreach pin $pins {
+        set worst 0.0
+        foreach vertex [$pin vertices] {
+            foreach edge {rise fall} {
+                set slew [$vertex slew_scenes_string $edge $scenes max 0 3]
+                if {![string is double -strict $slew]} {
+                    error "no slew at $corner for [get_full_name $pin]: $slew"
+                }
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        lappend slews [list [get_full_name $pin] $worst]
+    }
+    return [lsort -real -decreasing -index 1 $slews]
+}
+
+# Append the slowest clock pins at a corner to a report, and count those over the limit
+proc report_clock_pin_slew {path {corner ""}} {
+    global clock_slew_corner clock_pin_slew_limit_ps
+    if {$corner eq ""} {
+        set corner $clock_slew_corner
+    }
+    set slews [clock_pin_slews $corner]
+    set over [llength [lmap entry $slews {expr {[lindex $entry 1] > $clock_pin_slew_limit_ps ? 1 : [continue]}}]]
+    set report [open $path a]
+    puts $report [format "%-28s %.1f ps at %s, %d of %d pins over %s ps" "clock-pin slew" \
+        [lindex $slews 0 1] $corner $over [llength $slews] $clock_pin_slew_limit_ps]
+    foreach entry [lrange $slews 0 2] {
+        puts $report [format "%-28s %.1f ps  %s" "" [lindex $entry 1] [lindex $entry 0]]
+    }
+    close $report
+    return $over
+}
+

@@ -1,5 +1,6 @@
 # Clock tree
 source flow/common.tcl
+lappend analysis_corners $clock_slew_corner
 read_db $build/3_scan.odb
 read_corner_libraries
 set_dont_use $dont_use_cells
@@ -205,7 +206,11 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -r
     -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
 puts "leaf trees built on [llength $tree_nets] nets"
 
-# Hang each SRAM on the nearest leaf net under its own clock net
+# Give each SRAM clock pin a leaf buffer of its own
+# An SRAM clock pin loads as much as fifty register clock pins (25 fF), so on a shared leaf it
+# slowed every clock pin there (58 to 61 ps at TT after routing, over the 60 ps limit, on the
+# released layout). Each pin gets its own buffer instead, beside the pin and hung on the parent
+# net of the nearest leaf under the same clock, so that it sits at the leaves' depth.
 proc buffered_from {net} {
     set nets [list [$net getName]]
     while 1 {
@@ -230,29 +235,55 @@ foreach inst [$block getInsts] {
     foreach iterm [$net getITerms] {
         if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
             lassign [[$inst findITerm Y] getAvgXY] found x y
-            lappend leaves [list $net $x $y [buffered_from $net]]
+            lappend leaves [list [[$inst findITerm A] getNet] $x $y [buffered_from $net]]
             break
         }
     }
 }
+set sram_buffer [$db findMaster $sram_clock_buffer]
+set sram_index 0
 foreach pair $sram_clocks {
     lassign $pair iterm clock_net
     lassign [$iterm getAvgXY] found x y
     set best ""
     foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y sources
+        lassign $leaf parent leaf_x leaf_y sources
         if {$clock_net ni $sources} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $net $distance]
+            set best [list $parent $distance]
         }
     }
     if {$best eq ""} {
         error "no leaf under $clock_net for [[$iterm getInst] getName]"
     }
-    $iterm connect [lindex $best 0]
-    puts [format "  %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [[lindex $best 0] getName] [microns [lindex $best 1]]]
+    set name sram_clock_[incr sram_index]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set inst [odb::dbInst_create $block $sram_buffer ${name}_buffer]
+    [$inst findITerm A] connect [lindex $best 0]
+    [$inst findITerm Y] connect $net
+    $iterm connect $net
+    set macro_box [[$iterm getInst] getBBox]
+    set gap [expr {round($macro_halo * $dbu)}]
+    if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+        set x [expr {[$macro_box xMin] - $gap - [$sram_buffer getWidth]}]
+    } else {
+        set x [expr {[$macro_box xMax] + $gap}]
+    }
+    set row_y ""
+    foreach row [$block getRows] {
+        set origin_y [lindex [$row getOrigin] 1]
+        if {$row_y eq "" || abs($origin_y - $y) < abs($row_y - $y)} {
+            set row_y $origin_y
+            set orient [$row getOrient]
+        }
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus PLACED
+    puts [format "  %s/%s on %s, fed from %s, %.1f um from the nearest leaf" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $name [[lindex $best 0] getName] [microns [lindex $best 1]]]
 }
 
 # Legalize the tree
@@ -387,6 +418,7 @@ estimate_parasitics -placement
 check_endpoints $build/4_cts_setup.rpt
 report_placement $build/4_cts.rpt
 report_corner_timing $build/4_cts.rpt
+report_clock_pin_slew $build/4_cts.rpt
 report_clock_skew -setup > $build/4_cts_skew.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/4_cts_paths.rpt
 

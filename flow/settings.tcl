@@ -128,6 +128,7 @@ set trunk_buffer BUFx12f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance_ps 12
 set balance_rounds 8
@@ -139,7 +140,12 @@ set clock_routing_layers M5-M7
 
 # Corners and repair
 # The fast corner joins the slow one from the clock tree on, so that hold is repaired at both.
+# Sign-off holds register and SRAM clock pins to 60 ps at TT, so the stages that judge clock
+# slew load TT as well and hold it to 55 ps, which leaves room for the few picoseconds that a
+# pin moves between detailed routes.
 set analysis_corners {SS FF}
+set clock_slew_corner TT
+set clock_pin_slew_limit_ps 55
 set hold_margin_ps 10
 set repair_setup_margin_ps 0
 
