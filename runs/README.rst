@@ -118,3 +118,13 @@ is 5:1 at 54% starting utilization. Each run's record is in its folder.
      - 0 router violations
      - 7,945
      - 322.65 x 64.53
+   * - ``2026-12-25-clock-hold``
+     - 15c5275, clock tree to GDS on the release 1.0 placement, ``signoff run``
+     - SIGNOFF PASS; hold, SRAM, port-skew, stage-balance and Vt scripts pass
+     - +44.8
+     - 0
+     - +23.1 SS, +9.2 FF
+     - 0 congested edges
+     - 0 router violations
+     - 7,925
+     - 322.65 x 64.53
