@@ -233,9 +233,9 @@ requirements and the plan alone, which gave D1 to D5.
        not cover.
      - serious
      - The SDC gives every SRAM clock pin 37 ps setup and 18 ps hold
-       uncertainty, 10 ps over the clocks'. The ECO repairs hold 5 ps beyond
-       that before its reroute. ``scripts/sram_margin`` times every SRAM pin
-       class at SS and FF and fails under the margin.
+       uncertainty, 10 ps over the clocks'. Since release 1.0.1 the ECO
+       repairs hold after its last full route (G2). ``scripts/sram_margin``
+       times every SRAM pin class at SS and FF and fails under the margin.
      - ``scripts/sram_margin`` in ``make signoff``; sign-off timing, which
        reads the same SDC
      - passes: worst hold at FF +11.2 ps and setup at SS +199.9 ps beyond
@@ -251,8 +251,7 @@ requirements and the plan alone, which gave D1 to D5.
        and SRAM words (eight seeds).
      - ``reset_write``, ``reset_read``, ``reset_busy``, ``reset_clear``;
        ``reset_sweep``, ``reset_cfr`` and ``reset_ring`` from random state
-     - pass; they run in the coverage and mutant checks only, not in the
-       bench check (see the README)
+     - pass; since release 1.0.1 they are bench runs (G3)
    * - C5
      - STATUS bits 0 and 2 were masked in every case, so a mutant of the tap
        acknowledge survived.
@@ -322,3 +321,93 @@ requirements and the plan alone, which gave D1 to D5.
      - The specification gives five edges.
      - ``isolated``
      - passes (bench)
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was built again from a fresh clone, on another machine, as a new
+user would build it. Its sign-off failed on one clock pin, which gave G1, and
+G2 to G5 came from the same reading. Release 1.0.1 keeps the RTL, outline,
+pins, NUM_GEN = 6 and L = 90 of release 1.0 and changes the flow and the
+bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - G1
+     - A register clock pin read 61.2 ps at TT against the 60 ps limit
+       (58.3 ps in the release run). Every slow leaf carried an SRAM clock
+       pin, which the tree step hung on the nearest leaf after the tree was
+       built: the delay-line SRAM's two clock pins put 50 fF on a leaf of 5
+       registers (2.5 fF). The ECO split such leaves, and its own report
+       still listed 3 slow ones.
+     - serious
+     - Each SRAM clock pin gets a buffer of its own at the leaves' depth in
+       the clock-tree stage. The clock-tree and ECO stages time TT, the
+       corner at which sign-off reads clock slew, and hold every register
+       and SRAM clock pin to 55 ps there. The ECO no longer splits leaves,
+       and it stops when a clock pin is over 55 ps after its last route.
+     - sign-off clocks; the ECO's own check, which stops on the release 1.0
+       layout (58.3 ps at TT)
+     - passes: 46.2 ps at TT in sign-off, 50.7 ps at SS in the ECO's
+       report (``2026-12-25-clock-hold``)
+   * - G2
+     - Hold at FF was +0.3 ps after the 8 ps uncertainty, because the ECO
+       repaired hold to 10 ps and then routed every signal net again. A
+       block inside a top's flat timing commonly reads hold a few
+       picoseconds worse than alone.
+     - serious
+     - The ECO repairs hold after its last full route, and routes again
+       only the nets of the cells that this repair adds or resizes.
+       ``scripts/hold_margin`` times hold at FF in both modes on the final
+       layout and fails under 6 ps. It fails on the release 1.0 layout
+       (+0.3 ps in ``func``).
+     - ``scripts/hold_margin`` and ``scripts/sram_margin`` in ``make
+       signoff``; sign-off slack
+     - passes: +9.2 ps at FF in ``func``, +10.0 ps in ``shift``; SRAM
+       pins +19.8 ps over the clocks' uncertainty (``2026-12-25-clock-hold``)
+   * - G3
+     - The eight reset runs of C4 were extra runs of the sign-off, so neither
+       the bench check nor a release sign-off ran them.
+     - moderate
+     - The testbench plays a list of cases in one run, each on its own clock
+       origin, and the twelve bench runs hold every case. The four transfer
+       sweeps share one run, and ``reset_cfr``, ``reset_ring`` and
+       ``reset_sweep`` two more, each run from a random start with a seed of
+       its own. No extra run is left.
+     - ``test=reset_write,reset_read,reset_busy,reset_clear``,
+       ``test=reset_cfr,reset_ring,reset_sweep``,
+       ``test=reset_sweep,reset_sweep,reset_cfr,reset_ring``
+     - passes (bench check): the twelve runs take 9.8 s together, the
+       longest 6.5 s, and the coverage and mutant figures are unchanged
+   * - G4
+     - In 57 read-backs of THRESH6 and THRESH7 after a reset, the bits that
+       differ between handshake timings were masked, so a wrong bit of a
+       write that landed could pass.
+     - moderate
+     - Read data are judged at the four corners of the specification's
+       synchronizer window. A word with one value there is expected exactly,
+       and a word with two is accepted only when it equals one of them. No
+       read-data bit is masked.
+     - ``reset_write``, ``reset_read`` and ``reset_busy`` in
+       ``test=reset_write,reset_read,reset_busy,reset_clear``
+     - passes (bench): 37 read-backs are checked exactly and 20 against two
+       values, and a listed value one bit off fails the run
+   * - G5
+     - The release's sign-off held on one machine and one run, and failed on
+       another by 1.2 ps.
+     - serious
+     - Two clean ``make signoff`` runs from fresh clones of the release
+       commit, with empty build folders, and a record of the figures that
+       moved between them.
+     - ``runs/2026-12-25-release-1.0.1``
+     - passes: both runs SIGNOFF PASS with every project script passing;
+       slacks moved by 0.14 ps at most, clock-pin slew by 0.06 ps. The two
+       ran side by side on one machine, not one after the other

@@ -31,7 +31,7 @@ shape in um from the die's south edge. A bus is given as one row when its bits
 follow each other on one edge and layer, with the position of every bit from
 the first bit named to the last, or the first, the last and the pitch when
 the pitch is even. The table is written by ``scripts/pin_table`` from the
-routed database of run 2026-12-25-release-1.0.
+routed database of run 2026-12-25-release-1.0.1.
 
 .. include:: pins.rst
 
@@ -110,14 +110,14 @@ Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6
 hold the ``clk_cfr`` flops and chain 7 the ``ring_clk`` flops. Hold
 ``scan_en`` at 0 in functional mode and at 1 to shift. The table is written by
 ``scripts/scan_table`` from the scan chain list of the build of run
-2026-12-25-release-1.0.
+2026-12-25-release-1.0.1.
 
 .. include:: scan_chains.rst
 
 Power and IR drop
 -----------------
 
-The figures below are those of run 2026-12-25-release-1.0. Power is taken
+The figures below are those of run 2026-12-25-release-1.0.1. Power is taken
 at TT in the functional mode over the testbench's sustained workload, with
 both clocks at their sign-off periods. Its activity comes from a simulation
 without cell delays, so glitch power is left out. IR drop is the block's own static drop
@@ -227,7 +227,7 @@ and hide hold misses at your top.
 The views carry neither the block's 5% timing derates nor its clock
 uncertainty, so apply your own at the top. ``scripts/view_margins`` shows
 this on the setup arcs of ``s_axis_tvalid`` in the SS view of run
-2026-12-25-release-1.0. Other arcs were not compared.
+2026-12-25-release-1.0.1. Other arcs were not compared.
 
 .. list-table::
    :header-rows: 1
@@ -239,19 +239,19 @@ this on the setup arcs of ``s_axis_tvalid`` in the SS view of run
      - -218.7 ps
      - -211.0 ps
    * - Block, with derates and uncertainty, as signed off
-     - -169.2 ps
-     - -160.7 ps
+     - -169.5 ps
+     - -161.0 ps
    * - Block, with the uncertainty only
-     - -191.7 ps
-     - -184.0 ps
+     - -192.0 ps
+     - -184.3 ps
    * - Block, with neither
-     - -218.7 ps
-     - -211.0 ps
+     - -219.0 ps
+     - -211.3 ps
 
 A hold arc in a view is the requirement at the pin itself. At your top the
 delay of the cell and wire that drive the pin is part of the data arrival, so
 it adds to the hold slack. The FF view timed without drivers reads a worst
-hold slack of +0.3 ps inside the block (run 2026-12-25-release-1.0). The
+hold slack of +3.8 ps inside the block (run 2026-12-25-release-1.0.1). The
 block's sign-off, with a BUFx4_ASAP7_75t_L driver on each input, passes it.
 
 Ring timing with the real drivers
@@ -271,15 +271,17 @@ same time, and times the second instance's ``ring_in_*`` pins.
      - Setup slack at ``ring_in_*``
    * - FF
      - +196.9 ps (``ring_in_data[0]``)
-     - +7,761.2 ps
+     - +7,759.4 ps
    * - SS
-     - +333.6 ps (``ring_in_data[4]``)
-     - +7,577.0 ps
+     - +333.7 ps (``ring_in_data[4]``)
+     - +7,576.8 ps
 
 The hold slack is the skew of ``ring_clk`` that your top may allow between
 neighbouring instances, with the receiving instance's clock late. The wire
-between them adds to it. Time the views with propagated clocks. With an
-ideal clock, OpenSTA takes each view's own clock tree delay (its
+between them adds to it. The table is from run 2026-12-25-release-1.0.1, and
+the rest of this paragraph from the views of release 1.0, not measured
+again. Time the views with propagated clocks. With an ideal clock, OpenSTA
+takes each view's own clock tree delay (its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, 52 to 64 ps on
 ``ring_clk`` at FF) off the launch and the check, which reads +207.7 ps on
 the same chain at FF. The first instance's ``ring_in_*`` pins are driven by
@@ -309,8 +311,8 @@ and its worst setup slack at SS in the functional mode. The first line names
 the database, commit and run. The second says where the start registers sit
 and why. Since the recut each start register only enables its generator's
 error copies, so the placer puts it among them beside its slice, at x = 123
-to 281 um with at least 273.9 ps of setup slack in run
-2026-12-25-release-1.0. Before the recut they drove the generators' start
+to 281 um with at least 302.4 ps of setup slack in run
+2026-12-25-release-1.0.1. Before the recut they drove the generators' start
 logic from the scheduler and sat together at x = 85 to 115 um, with 48.3 ps
 at worst (run 2026-12-24-signoff-pass).
 

@@ -382,23 +382,23 @@ the routed layout:
    * - 18
      - error copy per generator, from the error unit toward its slice
      - 174 um
-     - 266 ps
+     - 265 ps
    * - 19
      - tap and error copies beside the products
      - 68 um
-     - 247 ps
+     - 248 ps
    * - 23
      - generator outputs to the combine
      - 129 um
-     - 66 ps
+     - 108 ps
    * - 26
      - output registers at the east edge
      - 31 um
-     - 35 ps
+     - 37 ps
 
 The figures are register to register, the delay from clock pin to data pin of
-the worst data path, at SS on the routed layout of release 1.0, commit b2e5959
-(``runs/2026-12-25-release-1.0``). The wire is the longest
+the worst data path, at SS on the routed layout of release 1.0.1, commit 15c5275
+(``runs/2026-12-25-release-1.0.1``). The wire is the longest
 Manhattan distance from a source register to its copy.
 
 Writes and reads from the ring

@@ -128,3 +128,13 @@ is 5:1 at 54% starting utilization. Each run's record is in its folder.
      - 0 router violations
      - 7,925
      - 322.65 x 64.53
+   * - ``2026-12-25-release-1.0.1``
+     - 15c5275 (release 1.0.1), two clean clones side by side, ``make signoff`` in each; ``signoff run --release`` and ``make views`` in the first
+     - SIGNOFF PASS in both, also at ``--release``; every project script and every view check passes
+     - +44.8
+     - 0
+     - +23.1 SS, +9.2 FF
+     - 0 congested edges
+     - 0 router violations
+     - 7,925
+     - 322.65 x 64.53

@@ -9,80 +9,121 @@ constant latency. Its configuration comes over an 8-bit register ring on its
 own 125 MHz clock. The design is one flat level of about 50,000 placed cells
 plus eight SRAM macros on a 5:1 strip.
 
-![Routed layout](runs/2026-12-25-release-1.0/layout.png)
+![Routed layout](runs/2026-12-25-release-1.0.1/layout.png)
 
-**Status: release 1.0, signed off (SIGNOFF PASS), with every project target
-met.** Release 1.0 is commit b2e5959. A fresh clone of it, with an empty build
-folder and an empty home directory, ran `make signoff SIGNOFF_ARGS=--record`
-(every stage from synthesis to GDS, `signoff run` and every project script),
-then `signoff run signoff/cfr_engine.toml --release`, then `make views`, and
-each passed (`runs/2026-12-25-release-1.0`, figures in `runs/signoff.csv`).
-The commits after b2e5959 change documents, run records and one printed line
-of `scripts/check_views`, and add `scripts/view_margins`, which reads the
-views and which no make target runs. Power, IR drop and every path through an SRAM rest
+**Status: release 1.0.1, signed off (SIGNOFF PASS), with every project target
+met.** Release 1.0.1 is commit 15c5275. Two fresh clones of it, each with an
+empty build folder and an empty home directory, ran `make signoff` (every
+stage from synthesis to GDS, `signoff run` and every project script), the
+first with `SIGNOFF_ARGS=--record`, and both passed. The two ran side by side
+on one machine at 8 threads each, not one after the other. The first clone
+then ran `signoff run signoff/cfr_engine.toml --release` and `make views`,
+and both passed (`runs/2026-12-25-release-1.0.1`, figures in
+`runs/signoff.csv`). The two runs agree to within 0.14 ps on every slack
+(see the spread below). The commits after 15c5275 change only
+documents and run records. Power, IR drop and every path through an SRAM rest
 on the SRAMs' typical-only views and are estimates.
+
+Release 1.0 (commit b2e5959) is superseded. A fresh clone of it, built on
+another machine with an empty build folder, failed sign-off's clocks check:
+one register clock pin read 61.2 ps at TT against the 60 ps limit (58.3 ps in
+release 1.0's own run), and hold at FF was +0.3 ps in that run. Release
+1.0.1 keeps the
+RTL, outline, pins, NUM_GEN = 6 and L = 90 and changes the following
+(review cases G1 to G5 in `doc/design_review.rst`):
+
+* Each SRAM clock pin gets a clock buffer of its own at the clock tree. The
+  slow leaves were those on which the tree stage hung an SRAM clock pin
+  (25 fF, as much as fifty register clock pins) after the tree was built.
+  The clock-tree and ECO stages now time TT and hold every clock pin to
+  55 ps there, and the ECO stops over it instead of splitting leaves.
+* The ECO repairs hold after its last full route and routes again only the
+  nets of the cells that the hold repair adds or resizes.
+  `scripts/hold_margin`, now in `make signoff`, fails under 6 ps at FF.
+* The eight reset runs of review case C4 are part of the twelve bench runs,
+  so the bench check and a release run them. Read-backs after a reset are
+  judged against each outcome that the synchronizer window allows, with no
+  bit masked.
 
 ### Closed and open
 
 Closed: the specification, model, RTL, bench, coverage and mutants
 (milestone 1); the back half of the flow, the RTL freeze and outline and the
 first sign-off (milestone 2); the review of that sign-off (milestone 3, cases
-C1 to C8 and the recut's review D1 to D5 in `doc/design_review.rst`); and the
-hand-off (milestone 4): the views, the per-stage slack table, the
-cloned-register list, the integration notes in `doc/integration.rst` and
-release 1.0. The pipeline was recut in cycles 17 to 26 after the RTL freeze,
-so that every logic stage from cycle 1 to the output registers is judged.
+C1 to C8 and the recut's review D1 to D5); the hand-off and release 1.0
+(milestone 4); and release 1.0.1 (G1 to G5). The pipeline was recut in
+cycles 17 to 26 after the RTL freeze, so that every logic stage from cycle 1
+to the output registers is judged.
 
 Open:
 
 * Review case D2: cycles 19 and 26 are spare copy stages. Removing them needs
   a longer error path, so that the error crosses the strip into each generator
   at cycle 19, and a recut of the error unit. Not made.
-* The eight reset runs of review case C4 (`reset_write`, `reset_read`,
-  `reset_busy`, `reset_clear` and four runs of older reset cases, each
-  started from random flops and SRAM words) are `[[extra_bench]]` runs,
-  because the bench holds at most twelve runs. They count in the coverage and mutant
-  checks but not in the bench check, and not at a release.
-* In 57 read-backs of THRESH6 and THRESH7 in those reset cases, the bits that
-  differ between the handshake timings that the specification allows are
-  masked, so whether a write landed is checked only in the other bits.
+* The two clean runs of release 1.0.1 ran side by side on one machine, not
+  one after the other, and on the same machine as the build that was
+  released, so a difference between machines is not covered by them.
+* Of the eight random starts of the former reset runs, three remain: each
+  multi-case bench run starts from random flops and SRAM words, and its later
+  cases start from where the case before left off.
+* 20 read-backs after a reset are accepted at either of two values. The RTL
+  always returns the first, so the second is never exercised.
 * Three mutants survive (`model/README.rst` explains each).
-* Hold at FF is +0.3 ps at worst, after the 8 ps uncertainty, on a register
-  input. The ECO repairs hold to 10 ps before its full reroute, which takes
-  most of that back. SRAM inputs keep their own 10 ps margin (+10.3 ps).
+* The clock-tree builder's clustering is unchanged (at most 15 sinks a leaf,
+  by buffer load). Only the SRAM clock pins were moved to buffers of their
+  own.
 * The path from the configuration registers through the scheduler's grant to
-  the tap-access enables is timed although no tap access meets a grant; it
-  set the worst slack at global routing (-51.5 ps), and the ECO closes it.
+  the tap-access enables is timed although no tap access meets a grant. It
+  set the worst slack at global routing in release 1.0 (-51.5 ps). In release
+  1.0.1 the four failing endpoints at global routing lie in the combine's
+  correction stage (-29.3 ps at worst), and the ECO closes them.
 
 ## Targets and results
 
-Figures are from `runs/2026-12-25-release-1.0` (release 1.0, commit b2e5959)
-unless the source column says otherwise. Slack is at the worst of both modes unless a
+Figures are from `runs/2026-12-25-release-1.0.1` (release 1.0.1, commit 15c5275,
+first clone) unless the source column says otherwise. Slack is at the worst of both modes unless a
 mode is named.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup, `func` | met at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | +28.0 ps at SS, +265.2 ps at FF | sign-off slack |
-| Setup, `shift` | met | +514.1 ps at SS, +674.7 ps at FF | sign-off slack |
-| Hold, `func` and `shift` | met at SS and FF, 8 ps uncertainty | +10.9 ps at SS, +0.3 ps at FF (both modes) | sign-off slack |
-| SRAM pin margin | 10 ps over the uncertainty at SS (setup) and FF (hold) | +198.9 ps setup at SS, +10.3 ps hold at FF, worst over every pin class (estimate) | `scripts/sram_margin` |
+| Setup, `func` | met at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | +44.8 ps at SS, +264.6 ps at FF | sign-off slack |
+| Setup, `shift` | met | +491.8 ps at SS, +654.1 ps at FF | sign-off slack |
+| Hold, `func` and `shift` | met at SS and FF, 8 ps uncertainty | +23.1 ps at SS, +14.0 ps at TT, +9.2 ps at FF (both modes) | sign-off slack |
+| Hold margin at FF (the project's, for the top's flat timing) | 6 ps over the uncertainty | +9.2 ps in `func`, +10.0 ps in `shift` | `scripts/hold_margin` |
+| SRAM pin margin | 10 ps over the uncertainty at SS (setup) and FF (hold) | +222.3 ps setup at SS, +19.9 ps hold at FF, worst over every pin class (estimate) | `scripts/sram_margin` |
 | Throughput | 1 sample per cycle | 1.000 | bench, `+test=workload` |
 | Latency | constant, at most 96 cycles, same in RTL and netlist | 90 in every bench run; the synthesized and final netlists pass the same bench | sign-off bench and gatesim |
 | Bit-exact against the reference model | every sample | every run passes | sign-off bench |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 caught (93%), 19 of 20 in control logic (95%) | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 caught (93%), 19 of 20 in control logic (95%), with every reset run in the bench | sign-off mutants |
 | Coverage | 90% lines and branches | 100.0% lines, 99.8% branches | sign-off coverage |
-| Size | about 50,000 placed cells | 57,848 cells after the ECO (52,744 at detailed placement), NUM_GEN = 6 | sign-off size |
-| SLVT share | at most 25% | 12.25% of the final cells | `scripts/check_vt` |
+| Size | about 50,000 placed cells | 57,563 cells after the ECO (52,744 at detailed placement), NUM_GEN = 6 | sign-off size |
+| SLVT share | at most 25% | 12.36% of the final cells | `scripts/check_vt` |
 | Outline | 5:1, 54% starting utilization, die 20,819 to 20,822 um² | 322.65 x 64.53 um, 20,820.6 um², 54.76% at the start | sign-off goals, `scripts/check_floorplan` |
-| Stage balance | spread at most 136 ps | 123.5 ps over 22 logic stages (42.6 to 166.1 ps), copy stages apart | `scripts/stage_balance.tcl` |
+| Stage balance | spread at most 136 ps | 123.9 ps over 22 logic stages (44.8 to 168.7 ps), copy stages apart | `scripts/stage_balance.tcl` |
 | Pins | west and east edges only | as planned | `scripts/check_floorplan` |
 | Static IR drop | at most 3% per rail | VDD 15.0 mV (2.14%), VSS 14.6 mV (2.09%) (estimate) | sign-off ir |
 | Power | no target | 38.9 mW, of which 27.9 mW in the SRAMs (estimate) | sign-off power |
-| Clock insertion delay and skew | no target | `clk_cfr` 376 ps at SS and 228 ps at FF; skew 66.9 ps | sign-off clocks |
-| Port-register skew | within 30 ps of the mean at SS and FF | 8.6 ps worst | `scripts/port_skew`, sign-off clocks |
-| Clock-pin slew | at most 60 ps at TT | 58.3 ps worst | sign-off clocks |
+| Clock insertion delay and skew | no target | `clk_cfr` 376 ps at SS and 228 ps at FF; skew 55.8 ps | sign-off clocks |
+| Port-register skew | within 30 ps of the mean at SS and FF | 12.8 ps worst (8.6 ps in release 1.0) | `scripts/port_skew`, sign-off clocks |
+| Clock-pin slew | at most 60 ps at TT | 46.2 ps worst (the flow holds 55 ps) | sign-off clocks |
 | Pin slew | Liberty's 320 ps | passes, electrical 13 of 13 | sign-off electrical |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, and 29 at `--release` with the record check; every project script passes | `signoff run` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in both clean runs (28 and 29 passed), and 29 at `--release` with the lock and record checks; every project script passes in both | `signoff run` |
+
+The two clean runs of release 1.0.1 built the same database up to the ECO,
+which added 96 hold buffers in one and 91 in the other. The figures that
+moved between them:
+
+| Figure | First clone | Second clone | Moved by |
+|---|---|---|---|
+| Setup at SS, `func` / `shift` | +44.77 / +491.76 ps | +44.80 / +491.62 ps | 0.03 / 0.14 ps |
+| Hold at SS / FF | +23.10 / +9.25 ps | +23.10 / +9.17 ps | 0.00 / 0.08 ps |
+| Clock-pin slew at TT | 46.21 ps | 46.27 ps | 0.06 ps |
+| Stage balance | 123.9 ps | 123.9 ps | under 0.1 ps |
+| SRAM setup / hold margin | +222.3 / +19.9 ps | +222.3 / +19.8 ps | under 0.1 ps |
+
+Both ran on one machine. Between two machines, release 1.0's worst clock pin
+moved by 2.9 ps (58.3 and 61.2 ps), so the flow keeps 5 ps under the clock-pin
+limit and `scripts/hold_margin` 6 ps of hold over the uncertainty.
 
 ## Building and testing
 
@@ -95,9 +136,9 @@ with the committed ones, runs the sign-off tool's function checks (lock,
 design, bench, coverage and mutants), takes the design through synthesis,
 floorplan, power grid and placement, and holds the placed database to the
 floorplan targets, the stage balance and, with `signoff run --early`, to its
-constraints. On a clean clone of commit 0762497 with an empty home directory
-it passed in 881 s (14.7 min), and on one of b2e5959 in 1,255 s beside the
-release build on the same machine.
+constraints. On a clean clone of commit b9a7a1a (the release 1.0.1 flow,
+bench and RTL) with an empty home directory it passed in 852 s (14.2 min),
+beside the release's `make views` for its first 5 minutes.
 
 Other targets:
 
