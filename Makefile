@@ -335,12 +335,28 @@ $(ECO_BUILD)/eco_patch.tcl: $(ECO_BUILD)/cones.inputs
 		--changed eco/release-1.1/changed_registers.txt --out $@,$(ECO_LOGS))
 	@grep '^eco_cones:' $(ECO_LOGS)/eco-cones.log
 
-$(ECO_BUILD)/functional.inputs: $(COMMON) flow/eco_functional.tcl $(SDC) $(ECO_BUILD)/eco_patch.tcl \
+# The ECO runs in three sessions, each from the database that the one before writes: the edits,
+# the repair with new cells alone, and the routing of the changed nets.
+$(ECO_BUILD)/functional.inputs: $(COMMON) flow/eco_common.tcl flow/eco_functional.tcl $(SDC) $(ECO_BUILD)/eco_patch.tcl \
 		$(BUILD)/6_final.odb $(BUILD)/scan_chains.tsv FORCE
 	$(stamp)
 
-$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/functional.inputs
-	$(call run_stage,eco-functional,$(ECO_RUN) ECO_LOG=$(ECO_LOGS)/eco-functional.log $(OPENROAD) flow/eco_functional.tcl,$(ECO_LOGS))
+$(ECO_BUILD)/eco_edited.odb: $(ECO_BUILD)/functional.inputs
+	$(call run_stage,eco-edit,$(ECO_RUN) $(OPENROAD) flow/eco_functional.tcl,$(ECO_LOGS))
+
+$(ECO_BUILD)/repair.inputs: $(COMMON) flow/eco_common.tcl flow/eco_repair.tcl $(SDC) $(ECO_BUILD)/eco_edited.odb \
+		$(BUILD)/6_final.spef FORCE
+	$(stamp)
+
+$(ECO_BUILD)/eco_repaired.odb: $(ECO_BUILD)/repair.inputs
+	$(call run_stage,eco-repair,$(ECO_RUN) $(OPENROAD) flow/eco_repair.tcl,$(ECO_LOGS))
+	@grep '^eco:' $(ECO_LOGS)/eco-repair.log
+
+$(ECO_BUILD)/route.inputs: $(COMMON) flow/eco_common.tcl flow/eco_route.tcl $(SDC) $(ECO_BUILD)/eco_repaired.odb FORCE
+	$(stamp)
+
+$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/route.inputs
+	$(call run_stage,eco-route,$(ECO_RUN) ECO_LOG=$(ECO_LOGS)/eco-route.log $(OPENROAD) flow/eco_route.tcl,$(ECO_LOGS))
 	@cat $(ECO_BUILD)/5_3_eco.rpt
 
 $(ECO_BUILD)/final.inputs: $(COMMON) flow/final.tcl flow/stream_gds.py $(SDC) $(ECO_BUILD)/5_3_eco.odb FORCE

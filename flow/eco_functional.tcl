@@ -1,39 +1,14 @@
-# Functional ECO on the final database
+# Functional ECO on the final database, first stage: the netlist and placement edits
+# The repair (flow/eco_repair.tcl) and the routing (flow/eco_route.tcl) follow in sessions of
+# their own, each from the database that the one before writes.
 source flow/common.tcl
+source flow/eco_common.tcl
 lappend analysis_corners $clock_slew_corner
 set start_build $::env(ECO_START_BUILD)
-read_db $start_build/6_final.odb
-read_corner_libraries
-set_dont_use $dont_use_cells
-set ::clock_tree_built 1
-read_constraints $sdc_files
-set_parasitic_layers
-set_routing_layers -clock $clock_routing_layers
+open_eco_database $start_build/6_final.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $build/eco_patch.tcl
-
-# Find an instance by its name as written in a netlist
-proc find_instance {name} {
-    set block [ord::get_db_block]
-    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-        set inst [$block findInst $candidate]
-        if {$inst ne "NULL"} {
-            return $inst
-        }
-    }
-    error "eco: no instance $name in the database"
-}
-
-proc find_pin {inst pin} {
-    foreach candidate [list $pin [string map {[ \\[ ] \\]} $pin]] {
-        set iterm [$inst findITerm $candidate]
-        if {$iterm ne "NULL"} {
-            return $iterm
-        }
-    }
-    error "eco: [$inst getName] has no pin $pin"
-}
 
 # Find the cells whose outputs reach no load or port
 proc unloaded_cells {} {
@@ -61,12 +36,7 @@ set unloaded_at_start [lmap inst [unloaded_cells] {$inst getName}]
 puts "eco: [llength $unloaded_at_start] cells of the start database drive nothing and are left alone"
 
 # Note the start placement
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict set start_cells [$inst getName] [list [$box xMin] [$box yMin] [$inst getOrient] [[$inst getMaster] getName] \
-        [$inst getPlacementStatus]]
-}
+set start_cells [note_placement]
 
 # Remove fill and decap
 # Every free site of the final database holds fill or decap, so the new cells have no room
@@ -80,7 +50,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $fill_removed fill and decap cells removed"
-global_route -start_incremental
 
 # Resolve an endpoint of the patch to a net of the database
 set patch_nets [dict create]
@@ -227,15 +196,21 @@ foreach entry $dead_cells {
     puts $report [join $entry "\t"]
 }
 close $report
+# The frozen check's exceptions, which the ECO's sign-off configuration includes: fill and
+# decap, and each cell removed here, by name (brackets and escapes match any character)
+set except [list {"FILLER*"} {"DECAP*"}]
+foreach entry $dead_cells {
+    lappend except "\"[string map {[ ? ] ? \\ ?} [lindex $entry 0]]\""
+}
+set report [open $build/frozen_removed.toml w]
+puts $report "# Written by flow/eco_functional.tcl: the cells that the ECO removes"
+puts $report "\[frozen\]"
+puts $report "except = \[[join $except ", "]\]"
+close $report
 
 # Place the new cells beside the cells they connect to
 # Each cell starts at the mean of its neighbours' pins, relaxed through the cone. A net of more
 # than 20 pins counts by its driver alone, so that a wide enable does not pull to the middle.
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set positions [dict create]
 foreach inst $added_cells {
     dict set positions $inst {}
 }
@@ -270,7 +245,6 @@ for {set pass 0} {$pass < 30} {incr pass} {
         }
     }
 }
-set new_cell_padding_sites 2
 
 # Spread the new cells over bins that have room
 # The configuration registers sit in a dense, fully routed part of the strip, and new cells
@@ -345,47 +319,7 @@ dict for {inst position} $positions {
     $inst setPlacementStatus PLACED
 }
 puts "eco: [dict size $positions] new cells placed, $moved_to_room of them in a bin with room beside their own"
-
-# Legalize the new cells with every start cell locked
-# A new cell keeps two sites clear of its neighbours. One that abuts a start cell changes that
-# cell's pin access, and the router then stops on the start cell's old wire (DRT-1231). The
-# gaps are filled after routing.
-proc legalize_new {new_cells} {
-    global new_cell_padding_sites
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {$inst in $new_cells} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    set patterns [lmap inst $new_cells {string map {[ ? ] ? \\ ""} [$inst getName]}]
-    set_placement_padding -instances [get_cells $patterns] -left $new_cell_padding_sites -right $new_cell_padding_sites
-    detailed_placement
-    set_placement_padding -instances [get_cells $patterns] -left 0 -right 0
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-}
 legalize_new $added_cells
-
-# Check that no start cell moved
-proc moved_start_cells {} {
-    global start_cells
-    set moved {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $start_cells $name]} continue
-        set box [$inst getBBox]
-        lassign [dict get $start_cells $name] x y orient master
-        if {[$box xMin] != $x || [$box yMin] != $y || [$inst getOrient] ne $orient || [[$inst getMaster] getName] ne $master} {
-            lappend moved $name
-        }
-    }
-    return $moved
-}
 set moved [moved_start_cells]
 if {[llength $moved]} {
     error "eco: [llength $moved] start cells moved or changed: [lrange $moved 0 4]"
@@ -548,103 +482,6 @@ dict for {chain entries} $chains {
 close $table
 puts "eco: chain lengths now $chain_counts"
 
-# Find the cells in the same row within two sites of a cell
-proc cells_beside {inst} {
-    set box [$inst getBBox]
-    set reach [expr {2 * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]}]
-    set found {}
-    foreach other [[ord::get_db_block] getInsts] {
-        if {$other eq $inst} continue
-        set other_box [$other getBBox]
-        if {[$other_box yMin] != [$box yMin]} continue
-        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
-        lappend found $other
-    }
-    return $found
-}
-
-# Route the changed nets alone
-# The router keeps every other wire. It can stop with DRT-1231 when a pin of an untouched net
-# beside a new cell has lost its access point; that net and the nets of the cells beside the pin
-# are then routed again. The pin is read from this session's log, which make names in ECO_LOG.
-# Where violations are left, every signal net is routed again on its guides.
-proc drop_wires {nets} {
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-
-proc access_nets {routed} {
-    set log [open $::env(ECO_LOG)]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-    close $log
-    set nets {}
-    foreach {match pin} $pins {
-        set cut [string last / $pin]
-        set inst [find_instance [string map {\\ ""} [string range $pin 0 [expr {$cut - 1}]]]]
-        set cells [concat [list $inst] [cells_beside $inst]]
-        foreach cell $cells {
-            foreach iterm [$cell getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && $net ni $routed && $net ni $nets} {
-                    lappend nets $net
-                }
-            }
-        }
-    }
-    return $nets
-}
-
-proc route_changed {nets report} {
-    global build
-    set routed [lsort -unique [lmap net $nets {expr {[$net isSpecial] ? [continue] : $net}}]]
-    set everything 0
-    # ECO_ROUTE_ALL=1 routes every signal net at once, for a diagnostic run that skips the rounds.
-    if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
-        set routed [lmap net [[ord::get_db_block] getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
-        set everything 1
-    }
-    drop_wires $routed
-    puts "eco: [llength $routed] nets to route"
-    global_route -end_incremental -congestion_report_file $build/${report}_congestion.rpt
-    for {set round 1} {1} {incr round} {
-        # A round that stalls on old wires gains nothing from the router's later iterations.
-        set failed [catch {detailed_route -output_drc $build/${report}_drc.rpt -verbose 1 -droute_end_iter 15} message]
-        if {$failed && ![string match *DRT-1231* $message]} {
-            error $message
-        }
-        if {$failed} {
-            if {![info exists ::env(ECO_LOG)] || $round == 4} {
-                error $message
-            }
-            set more [access_nets $routed]
-            if {![llength $more]} {
-                error $message
-            }
-        } else {
-            set violations [router_violations $build/${report}_drc.rpt]
-            if {!$violations || $everything} break
-            # The violations that the router leaves beside new cells stayed at the same count
-            # however many nets around them were routed again (716 after 1,589 nets and after
-            # 7,340), and went to none when every net was routed, so that is the next step.
-            puts "eco: round $round left $violations violations, so every signal net is routed again"
-            set more [lmap net [[ord::get_db_block] getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
-            set more [lsort -unique [concat $more $routed]]
-            set routed {}
-            set everything 1
-        }
-        global_route -start_incremental
-        drop_wires $more
-        lappend routed {*}$more
-        set routed [lsort -unique $routed]
-        puts "eco: [llength $more] more nets to route, [llength $routed] in all"
-        global_route -end_incremental -congestion_report_file $build/${report}_congestion.rpt
-    }
-    return [llength $routed]
-}
 foreach inst $added_cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -655,112 +492,17 @@ foreach inst $added_cells {
 }
 set changed_nets {}
 foreach name [lsort -unique $touched_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        lappend changed_nets $net
+    if {[$block findNet $name] ne "NULL"} {
+        lappend changed_nets $name
     }
 }
+write_names $build/eco_added_cells.txt [lmap inst $added_cells {$inst getName}]
+write_names $build/eco_changed_nets.txt $changed_nets
+set counts [open $build/eco_counts.txt w]
+puts $counts [format "%-28s %d" "fill and decap removed" $fill_removed]
+puts $counts [format "%-28s %d" "registers added" [llength $new_flops]]
+puts $counts [format "%-28s %d" "dead cells removed" [llength $dead_cells]]
+puts $counts [format "%-28s %d" "cells added by the edits" [llength $added_cells]]
+close $counts
+puts "eco: [llength $added_cells] cells added, [llength $changed_nets] nets to route"
 write_db $build/eco_edited.odb
-
-# Time the edited layout on placement estimates before routing
-estimate_parasitics -placement
-puts [format "eco: before routing, worst setup %.1f ps, worst hold %.1f ps (placement estimates)" \
-    [sta::worst_slack -max] [sta::worst_slack -min]]
-report_checks -path_delay max -group_path_count 3 -format end > $build/eco_edited_setup.rpt
-set nets_routed [route_changed $changed_nets eco_route]
-set violations [router_violations $build/eco_route_drc.rpt]
-
-# Extract and time, as sign-off does
-proc extract_routed {spef} {
-    global rcx_rules analysis_corners
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $spef
-    foreach corner $analysis_corners {
-        read_spef -corner $corner $spef
-    }
-}
-extract_routed $build/eco_route.spef
-set worst_setup [sta::worst_slack -max]
-set worst_hold [sta::worst_slack -min]
-puts [format "eco: after routing, worst setup %.1f ps, worst hold %.1f ps, %d router violations" \
-    $worst_setup $worst_hold $violations]
-
-# Repair timing with new cells alone
-# Every start cell is marked dont_touch, so the resizer can only add buffers and size its own.
-set repair_setup_margin_ps 45
-if {$worst_setup < $repair_setup_margin_ps || $worst_hold < $hold_margin_ps} {
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_cells [$inst getName]]} {
-            $inst setDoNotTouch 1
-        }
-    }
-    # The resizer builds buffer trees from the global router's routes, which the detailed
-    # route has left stale (RSZ-0074, with either parasitics source), so the nets are routed
-    # globally afresh first. Repair works on placement estimates, and the stage extracts again.
-    global_route -congestion_report_file $build/eco_repair_groute.rpt
-    global_route -start_incremental
-    set before [lmap inst [$block getInsts] {$inst getName}]
-    estimate_parasitics -placement
-    unset_case_analysis [get_ports $scan_enable_port]
-    # Buffer removal and pin swaps would touch start cells; the resizer crashed in buffer
-    # removal on a dont_touch buffer (signal 11 in UnbufferMove), so both are skipped.
-    if {$worst_setup < $repair_setup_margin_ps} {
-        repair_timing -setup -setup_margin $repair_setup_margin_ps -skip_buffer_removal -skip_pin_swap -verbose
-    }
-    repair_timing -hold -hold_margin $hold_margin_ps -verbose
-    set_case_analysis 0 [get_ports $scan_enable_port]
-    set repair_cells [lmap inst [$block getInsts] {expr {[$inst getName] in $before ? [continue] : $inst}}]
-    foreach inst [$block getInsts] {
-        $inst setDoNotTouch 0
-    }
-    legalize_new $repair_cells
-    set moved [moved_start_cells]
-    if {[llength $moved]} {
-        error "eco: [llength $moved] start cells moved or changed in the repair: [lrange $moved 0 4]"
-    }
-    set nets {}
-    foreach inst $repair_cells {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && $net ni $nets} {
-                lappend nets $net
-            }
-        }
-    }
-    puts "eco: [llength $repair_cells] cells added by the repair"
-    lappend added_cells {*}$repair_cells
-    incr nets_routed [route_changed $nets eco_repair]
-    set violations [router_violations $build/eco_repair_drc.rpt]
-}
-
-# Fill the rows again
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
-check_supplies
-write_db $build/5_3_eco.odb
-
-# Report
-set_max_transition 320 [current_design]
-extract_routed $build/5_3_eco.spef
-report_filled_placement $build/5_3_eco.rpt
-report_corner_timing $build/5_3_eco.rpt
-set report [open $build/5_3_eco.rpt a]
-puts $report [format "%-28s %d" "router violations" $violations]
-puts $report [format "%-28s slew %d  load %d" "pins over Liberty limits" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-puts $report [format "%-28s %d" "fill and decap removed" $fill_removed]
-puts $report [format "%-28s %d" "cells added" [llength $added_cells]]
-puts $report [format "%-28s %d" "registers added" [llength $new_flops]]
-puts $report [format "%-28s %d" "dead cells removed" [llength $dead_cells]]
-puts $report [format "%-28s %d" "nets routed again" $nets_routed]
-close $report
-report_clock_pin_slew $build/5_3_eco.rpt SS
-set over [report_clock_pin_slew $build/5_3_eco.rpt]
-puts [exec cat $build/5_3_eco.rpt]
-if {$violations} {
-    error "eco: $violations router violations"
-}
-if {$over} {
-    error "eco: $over clock pins over $clock_pin_slew_limit_ps ps at $clock_slew_corner after the last route"
-}

@@ -50,8 +50,9 @@ ECO stage
 
 ``flow/eco_cones.py`` reads the patched synthesis and walks back from the D
 input of every new and changed register to register outputs, SRAM outputs and
-ports. ``flow/eco_functional.tcl`` then works on release 1.0.1's
-``6_final.odb``:
+ports. Three OpenROAD sessions follow, each from the database that the one
+before writes. ``flow/eco_functional.tcl`` works on release 1.0.1's
+``6_final.odb`` and writes ``eco_edited.odb``:
 
 1. removes every fill and decap cell, since the final database has no free site;
 2. copies the cones with new cell and net names, adds the new registers as scan
@@ -68,16 +69,37 @@ ports. ``flow/eco_functional.tcl`` then works on release 1.0.1's
    alone between it and the clock port), at most two a leaf and never past the
    largest leaf of the tree;
 6. stitches each new register into the clk_cfr chain after its nearest chain
-   member and writes the chain table again;
-7. routes the changed nets alone (incremental global route, then the detailed
-   router), routes again the nets of any pin that loses its access point
-   (DRT-1231) with those of the cells beside it, and routes every signal net
-   again when violations are left;
-8. repairs setup under 45 ps and hold under 10 ps with new cells alone (every
-   start cell is marked dont_touch), on placement estimates, and routes their
-   nets in the same way;
-9. fills the rows again and stops on a router violation or a clock pin over
-   55 ps at TT.
+   member and writes the chain table again, and lists the new cells and the
+   changed nets.
+
+``flow/eco_repair.tcl`` writes ``eco_repaired.odb``:
+
+7. times the edited layout on release 1.0.1's extracted parasitics for every
+   net that the edits left alone and for the clock nets, and on placement
+   estimates for the other changed nets (the copy of the parasitics fails if a
+   changed net is not found in it);
+8. repairs setup under 20 ps with every start cell marked dont_touch, and hold
+   under 8 ps with buffers (the hold repair must reconnect start registers'
+   pins, which a dont_touch cell refuses); both margins lie below release
+   1.0.1's signed-off slack, so only paths through the change are repaired;
+   the session runs no global route, since the resizer's buffer trees built
+   from an edited block's global routes failed (RSZ-0074);
+9. legalizes the new cells with every start cell locked, and stops if any
+   start cell moved or was resized.
+
+``flow/eco_route.tcl`` writes ``5_3_eco.odb``:
+
+10. routes the changed nets and the repair's nets alone. The global router
+    in incremental mode routes only nets made while that mode is open, so each
+    changed net is made again under its own name, with its pins and signal
+    type, and gets guides that reach every pin it now has; the stage fails if
+    any has none. Each detailed round destroys the wires of every net in its
+    set and routes them. The router holds every other wire as it stands, so a
+    pin that loses its access point (DRT-1231) adds the nets of its cell and
+    of the cells beside it, and a violation adds the nets that it names, to the
+    next round's set on their old guides; the stage fails after four rounds;
+11. fills the rows again and stops on a router violation or a clock pin over
+    55 ps at TT.
 
 Frozen figures
 --------------

@@ -1,0 +1,258 @@
+# Procedures shared by the stages of the functional ECO
+
+# Read a database with the libraries, constraints and layer settings of the routed flow
+proc open_eco_database {path} {
+    global dont_use_cells sdc_files clock_routing_layers
+    read_db $path
+    read_corner_libraries
+    set_dont_use $dont_use_cells
+    set ::clock_tree_built 1
+    read_constraints $sdc_files
+    set_parasitic_layers
+    set_routing_layers -clock $clock_routing_layers
+}
+
+# Find an instance by its name as written in a netlist
+proc find_instance {name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    error "eco: no instance $name in the database"
+}
+
+proc find_pin {inst pin} {
+    foreach candidate [list $pin [string map {[ \\[ ] \\]} $pin]] {
+        set iterm [$inst findITerm $candidate]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    error "eco: [$inst getName] has no pin $pin"
+}
+
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Legalize the new cells with every start cell locked
+set new_cell_padding_sites 2
+# A new cell keeps two sites clear of its neighbours. One that abuts a start cell changes that
+# cell's pin access, and the router then stops on the start cell's old wire (DRT-1231). The
+# gaps are filled after routing.
+proc legalize_new {new_cells} {
+    global new_cell_padding_sites
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {$inst in $new_cells} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set patterns [lmap inst $new_cells {string map {[ ? ] ? \\ ""} [$inst getName]}]
+    set_placement_padding -instances [get_cells $patterns] -left $new_cell_padding_sites -right $new_cell_padding_sites
+    detailed_placement
+    set_placement_padding -instances [get_cells $patterns] -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Note where each cell stands, to check later that none of them moved
+proc note_placement {{names {}}} {
+    set cells [dict create]
+    set every [expr {[dict size $names] == 0}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {!$every && ![dict exists $names [$inst getName]]} continue
+        set box [$inst getBBox]
+        dict set cells [$inst getName] [list [$box xMin] [$box yMin] [$inst getOrient] [[$inst getMaster] getName] \
+            [$inst getPlacementStatus]]
+    }
+    return $cells
+}
+
+# Check that no start cell moved
+proc moved_start_cells {} {
+    global start_cells
+    set moved {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_cells $name]} continue
+        set box [$inst getBBox]
+        lassign [dict get $start_cells $name] x y orient master
+        if {[$box xMin] != $x || [$box yMin] != $y || [$inst getOrient] ne $orient || [[$inst getMaster] getName] ne $master} {
+            lappend moved $name
+        }
+    }
+    return $moved
+}
+
+# Find the cells in the same row within two sites of a cell
+proc cells_beside {inst} {
+    set box [$inst getBBox]
+    set reach [expr {2 * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]}]
+    set found {}
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMin] != [$box yMin]} continue
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+        lappend found $other
+    }
+    return $found
+}
+
+
+# Route the changed nets alone
+# The router keeps every other wire, and holds it as it stands: a violation against a net that
+# is not routed in the round stays. The global router, in incremental mode, routes only the nets
+# made while that mode is open, so the first round makes each changed net again under its own
+# name, with its pins and signal type, and the global router gives it guides that reach every
+# pin it now has (a net with a port keeps its net and its old guides). Each round then destroys
+# the wires of every net routed so far and routes them in detail. A round can stop with DRT-1231
+# when a pin of an untouched net beside a new cell has lost its access point (the pin is read
+# from this stage's log, which make names in ECO_LOG), or leave violations; the nets of that
+# pin's cell and its neighbours, or the nets that the violations name, join the next round on
+# their old guides. The stage stops after four rounds.
+proc drop_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+proc make_again {net} {
+    set block [ord::get_db_block]
+    set name [$net getName]
+    set type [$net getSigType]
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+        $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc signal_net {net} {
+    return [expr {$net ne "NULL" && ![$net isSpecial]}]
+}
+
+proc access_nets {routed} {
+    set log [open $::env(ECO_LOG)]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+    set nets {}
+    foreach {match pin} $pins {
+        set cut [string last / $pin]
+        set inst [find_instance [string map {\\ ""} [string range $pin 0 [expr {$cut - 1}]]]]
+        foreach cell [concat [list $inst] [cells_beside $inst]] {
+            foreach iterm [$cell getITerms] {
+                set net [$iterm getNet]
+                if {[signal_net $net] && $net ni $routed && $net ni $nets} {
+                    lappend nets $net
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc violation_nets {path routed} {
+    set file [open $path]
+    set names [regexp -all -inline -line {^\s*srcs:.*$} [read $file]]
+    close $file
+    set nets {}
+    foreach line $names {
+        foreach source [regexp -all -inline {\S+} $line] {
+            if {![string match net:* $source]} continue
+            set net [[ord::get_db_block] findNet [string range $source 4 end]]
+            if {[signal_net $net] && $net ni $routed && $net ni $nets} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
+}
+
+proc route_changed {nets report} {
+    global build
+    set routed [lsort -unique [lmap net $nets {expr {[signal_net $net] ? $net : [continue]}}]]
+    # ECO_ROUTE_ALL=1 routes every signal net, for a diagnostic run.
+    if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+        set routed [lmap net [[ord::get_db_block] getNets] {expr {[signal_net $net] ? $net : [continue]}}]
+    }
+    global_route -start_incremental
+    set routed [lmap net $routed {
+        if {[llength [$net getBTerms]]} {
+            drop_wires [list $net]
+            set net
+        } else {
+            make_again $net
+        }
+    }]
+    global_route -end_incremental -congestion_report_file $build/${report}_congestion.rpt
+    set missing [llength [lmap net $routed {expr {[llength [$net getGuides]] ? [continue] : $net}}]]
+    if {$missing} {
+        error "eco: $missing changed nets have no route guides after the global route"
+    }
+    for {set round 1} {$round <= 4} {incr round} {
+        drop_wires $routed
+        puts "eco: routing round $round, [llength $routed] nets"
+        set failed [catch {detailed_route -output_drc $build/${report}_drc.rpt -verbose 1 -droute_end_iter 15} message]
+        if {$failed} {
+            if {![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
+                error $message
+            }
+            set more [access_nets $routed]
+            puts "eco: round $round stopped on a pin without access point, [llength $more] nets join"
+        } else {
+            set violations [router_violations $build/${report}_drc.rpt]
+            if {!$violations} {
+                puts "eco: round $round routed clean"
+                return [llength $routed]
+            }
+            set more [violation_nets $build/${report}_drc.rpt $routed]
+            puts "eco: round $round left $violations violations, [llength $more] nets that they name join"
+        }
+        set routed [lsort -unique [concat $routed $more]]
+    }
+    error "eco: the changed nets are not routed clean after four rounds"
+}
+
+# Extract and time, as sign-off does
+proc extract_routed {spef} {
+    global rcx_rules analysis_corners
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef
+    foreach corner $analysis_corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Write and read lists of names, one a line
+proc write_names {path names} {
+    set file [open $path w]
+    puts $file [join $names "\n"]
+    close $file
+}
+
+proc read_names {path} {
+    set file [open $path]
+    set names [lmap line [split [read $file] "\n"] {expr {$line eq "" ? [continue] : $line}}]
+    close $file
+    return $names
+}

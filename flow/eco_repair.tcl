@@ -1,0 +1,148 @@
+# Functional ECO on the final database, second stage: timing repair with new cells alone
+# Every start cell is marked dont_touch, so the resizer can only size the new cells and add
+# buffers. Timing reads the start database's extracted parasitics for each net that the edits
+# left alone, and placement estimates for the new and changed nets. This session runs no global
+# route: the resizer builds its buffer trees from the global router's routes when it has them,
+# and on an edited block those failed (RSZ-0074 in the development runs, with either source of
+# parasitics).
+source flow/common.tcl
+source flow/eco_common.tcl
+set start_build $::env(ECO_START_BUILD)
+open_eco_database $build/eco_edited.odb
+set block [ord::get_db_block]
+
+set added [dict create]
+foreach name [read_names $build/eco_added_cells.txt] {
+    dict set added $name 1
+}
+set start_names [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]]} {
+        dict set start_names [$inst getName] 1
+    }
+}
+set start_cells [note_placement $start_names]
+set changed_nets [read_names $build/eco_changed_nets.txt]
+
+# Copy the start database's parasitics without the changed nets
+# A changed net that the edits did not create must be found in the file's name map, so that a
+# difference in how names are written cannot leave its old parasitics in place.
+proc copy_spef_without {source target names} {
+    # The file escapes dots and dollars as well as brackets, so names compare without escapes.
+    set skip [dict create]
+    foreach name $names {
+        dict set skip [string map {\\ ""} $name] 1
+    }
+    set ids [dict create]
+    set in_map 0
+    set skipping 0
+    set skipped 0
+    set input [open $source]
+    set output [open $target w]
+    while {[gets $input line] >= 0} {
+        if {$line eq "*NAME_MAP"} {
+            set in_map 1
+        } elseif {$in_map && [regexp {^(\*\d+) (\S+)$} $line match id name]} {
+            set name [string map {\\ ""} $name]
+            if {[dict exists $skip $name]} {
+                dict set ids $id $name
+                dict unset skip $name
+            }
+        } elseif {[regexp {^\*D_NET (\S+) } $line match id]} {
+            set in_map 0
+            if {[dict exists $ids $id]} {
+                set skipping 1
+                incr skipped
+            }
+        }
+        if {!$skipping} {
+            puts $output $line
+        } elseif {$line eq "*END"} {
+            set skipping 0
+        }
+    }
+    close $input
+    close $output
+    set missing [lmap name [dict keys $skip] {expr {[string match eco_* $name] ? [continue] : $name}}]
+    if {[llength $missing]} {
+        error "eco: [llength $missing] changed nets are not in $source: [lrange $missing 0 4]"
+    }
+    return $skipped
+}
+# Clock nets keep their start parasitics: estimates of a clock leaf moved its registers' clock
+# arrival by several picoseconds and showed hold misses on start paths (build cfr_engine_eco9).
+# The new registers' clock pins are missing from those parasitics, so their clock wires count
+# as none until the nets are routed and extracted.
+set estimated_nets [lmap name $changed_nets {
+    set net [$block findNet $name]
+    expr {[$net getSigType] eq "CLOCK" || [string match clknet_* $name] ? [continue] : $name}
+}]
+set skipped [copy_spef_without $start_build/6_final.spef $build/eco_start_kept.spef $estimated_nets]
+puts "eco: [llength $changed_nets] changed nets, $skipped of them left out of the start parasitics"
+estimate_parasitics -placement
+foreach corner $analysis_corners {
+    read_spef -corner $corner $build/eco_start_kept.spef
+}
+set worst_setup [sta::worst_slack -max]
+set worst_hold [sta::worst_slack -min]
+puts [format "eco: before the repair, worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
+report_checks -path_delay max -group_path_count 5 -format end > $build/eco_repair_before.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $build/eco_repair_before.rpt
+
+# Repair
+# The margins leave the start paths alone: release 1.0.1 signed off with setup above 40 ps and
+# hold above 9 ps, so only paths through the change fall below them.
+set eco_setup_margin_ps 20
+set eco_hold_margin_ps 8
+foreach inst [$block getInsts] {
+    if {[dict exists $start_names [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+unset_case_analysis [get_ports $scan_enable_port]
+# Buffer removal and pin swaps would touch start cells; the resizer crashed in buffer removal on
+# a dont_touch buffer (signal 11 in UnbufferMove), so both are skipped.
+if {[sta::worst_slack -max] < $eco_setup_margin_ps} {
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal -skip_pin_swap -verbose
+}
+# The hold repair only adds buffers, and it must reconnect the pin of a start register, which a
+# dont_touch cell refuses (RSZ-3009), so the marks go before it. The check below still fails the
+# stage if any start cell was resized or moved.
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+if {[sta::worst_slack -min] < $eco_hold_margin_ps} {
+    repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
+}
+set_case_analysis 0 [get_ports $scan_enable_port]
+set repair_cells [lmap inst [$block getInsts] {expr {[dict exists $before [$inst getName]] ? [continue] : $inst}}]
+puts "eco: [llength $repair_cells] cells added by the repair"
+
+# Legalize every new cell, the resized ones among them, with the start cells locked
+set new_cells [lmap inst [$block getInsts] {expr {[dict exists $start_names [$inst getName]] ? [continue] : $inst}}]
+legalize_new $new_cells
+set moved [moved_start_cells]
+if {[llength $moved]} {
+    error "eco: [llength $moved] start cells moved or changed in the repair: [lrange $moved 0 4]"
+}
+
+set route_nets $changed_nets
+foreach inst $repair_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend route_nets [$net getName]
+        }
+    }
+}
+set route_nets [lsort -unique [lmap name $route_nets {expr {[$block findNet $name] eq "NULL" ? [continue] : $name}}]]
+write_names $build/eco_route_nets.txt $route_nets
+write_names $build/eco_repair_cells.txt [lmap inst $repair_cells {$inst getName}]
+# The slack reads the resizer's last parasitics; the route stage extracts and times again.
+puts [format "eco: after the repair, worst setup %.1f ps, worst hold %.1f ps, %d nets to route" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [llength $route_nets]]
+write_db $build/eco_repaired.odb
