@@ -212,12 +212,23 @@ proc route_changed {nets report} {
     for {set round 1} {$round <= 4} {incr round} {
         drop_wires $routed
         puts "eco: routing round $round, [llength $routed] nets"
-        set failed [catch {detailed_route -output_drc $build/${report}_drc.rpt -verbose 1 -droute_end_iter 15} message]
+        file delete {*}[glob -nocomplain $build/${report}_drc.rpt-*.rpt]
+        set failed [catch {detailed_route -output_drc $build/${report}_drc.rpt -drc_report_iter_step 1 \
+            -verbose 1 -droute_end_iter 15} message]
         if {$failed} {
             if {![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
                 error $message
             }
+            # The router stops there while it moves an untouched net away from a violation, so
+            # the nets named in its last iteration's violations join too, and are then routed
+            # from the start like the changed ones.
             set more [access_nets $routed]
+            set reports [lsort -dictionary [glob -nocomplain $build/${report}_drc.rpt-*.rpt]]
+            if {[llength $reports]} {
+                foreach net [violation_nets [lindex $reports end] [concat $routed $more]] {
+                    lappend more $net
+                }
+            }
             puts "eco: round $round stopped on a pin without access point, [llength $more] nets join"
         } else {
             set violations [router_violations $build/${report}_drc.rpt]
