@@ -115,7 +115,9 @@ proc cells_beside {inst} {
 # is not routed in the round stays. The global router, in incremental mode, routes only the nets
 # made while that mode is open, so the first round makes each changed net again under its own
 # name, with its pins and signal type, and the global router gives it guides that reach every
-# pin it now has (a net with a port keeps its net and its old guides). Each round then destroys
+# pin it now has (a net with a port keeps its net and its old guides). The nets whose wires
+# cross a new cell join the changed ones from the start, and nets that join later are made
+# again the same way. Each round then destroys
 # the wires of every net routed so far and routes them in detail. A round can stop with DRT-1231
 # when a pin of an untouched net beside a new cell has lost its access point (the pin is read
 # from this stage's log, which make names in ECO_LOG), or leave violations; the nets of that
@@ -188,15 +190,66 @@ proc violation_nets {path routed} {
     return $nets
 }
 
-proc route_changed {nets report} {
-    global build
-    set routed [lsort -unique [lmap net $nets {expr {[signal_net $net] ? $net : [continue]}}]]
-    # ECO_ROUTE_ALL=1 routes every signal net, for a diagnostic run.
-    if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
-        set routed [lmap net [[ord::get_db_block] getNets] {expr {[signal_net $net] ? $net : [continue]}}]
+# Find the nets whose wires on M1, V1 or M2 cross a new cell or pass within 36 nm of it
+# Such a wire ran over fill before the ECO. The router holds it in its first iterations and
+# then could not move it off a new cell's pins and blockages (668 violations left in build
+# cfr_engine_eco9), so these nets are routed again from the first round.
+proc nets_over_cells {cells} {
+    set block [ord::get_db_block]
+    set bin 2000
+    set halo 36
+    set boxes [dict create]
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $halo}]
+        set y0 [expr {[$box yMin] - $halo}]
+        set x1 [expr {[$box xMax] + $halo}]
+        set y1 [expr {[$box yMax] + $halo}]
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                dict lappend boxes "$bx $by" [list $x0 $y0 $x1 $y1]
+            }
+        }
     }
+    set layers [dict create M1 1 V1 1 M2 1]
+    set found {}
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set hit 0
+        set itr [odb::dbWirePathItr]
+        $itr begin $wire
+        while {!$hit && [$itr getNextPath $path]} {
+            while {!$hit && [$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                set layer [$shape getTechLayer]
+                if {$layer eq "NULL" || ![dict exists $layers [$layer getName]]} continue
+                set sx0 [$shape xMin]; set sy0 [$shape yMin]; set sx1 [$shape xMax]; set sy1 [$shape yMax]
+                for {set bx [expr {$sx0 / $bin}]} {!$hit && $bx <= $sx1 / $bin} {incr bx} {
+                    for {set by [expr {$sy0 / $bin}]} {!$hit && $by <= $sy1 / $bin} {incr by} {
+                        if {![dict exists $boxes "$bx $by"]} continue
+                        foreach b [dict get $boxes "$bx $by"] {
+                            lassign $b x0 y0 x1 y1
+                            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} { set hit 1; break }
+                        }
+                    }
+                }
+            }
+        }
+        rename $itr ""
+        if {$hit} { lappend found $net }
+    }
+    return $found
+}
+
+# Route nets globally afresh, each made again, and return them
+proc route_globally {nets report} {
+    global build
     global_route -start_incremental
-    set routed [lmap net $routed {
+    set nets [lmap net $nets {
         if {[llength [$net getBTerms]]} {
             drop_wires [list $net]
             set net
@@ -205,10 +258,24 @@ proc route_changed {nets report} {
         }
     }]
     global_route -end_incremental -congestion_report_file $build/${report}_congestion.rpt
-    set missing [llength [lmap net $routed {expr {[llength [$net getGuides]] ? [continue] : $net}}]]
+    set missing [llength [lmap net $nets {expr {[llength [$net getGuides]] ? [continue] : $net}}]]
     if {$missing} {
-        error "eco: $missing changed nets have no route guides after the global route"
+        error "eco: $missing nets have no route guides after the global route"
     }
+    return $nets
+}
+
+proc route_changed {nets new_cells report} {
+    global build
+    set routed [lsort -unique [lmap net $nets {expr {[signal_net $net] ? $net : [continue]}}]]
+    set over [lmap net [nets_over_cells $new_cells] {expr {[signal_net $net] && $net ni $routed ? $net : [continue]}}]
+    puts "eco: [llength $over] more nets have wires over the new cells"
+    set routed [concat $routed $over]
+    # ECO_ROUTE_ALL=1 routes every signal net, for a diagnostic run.
+    if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+        set routed [lmap net [[ord::get_db_block] getNets] {expr {[signal_net $net] ? $net : [continue]}}]
+    }
+    set routed [route_globally $routed $report]
     for {set round 1} {$round <= 4} {incr round} {
         drop_wires $routed
         puts "eco: routing round $round, [llength $routed] nets"
@@ -238,6 +305,9 @@ proc route_changed {nets report} {
             }
             set more [violation_nets $build/${report}_drc.rpt $routed]
             puts "eco: round $round left $violations violations, [llength $more] nets that they name join"
+        }
+        if {[llength $more]} {
+            set more [route_globally $more $report]
         }
         set routed [lsort -unique [concat $routed $more]]
     }

@@ -9,7 +9,10 @@ set nets [lmap name [read_names $build/eco_route_nets.txt] {
     set net [$block findNet $name]
     expr {$net eq "NULL" ? [error "eco: no net $name"] : $net}
 }]
-set nets_routed [route_changed $nets eco_route]
+set new_cells [lmap name [concat [read_names $build/eco_added_cells.txt] [read_names $build/eco_repair_cells.txt]] {
+    find_instance $name
+}]
+set nets_routed [route_changed $nets $new_cells eco_route]
 set violations [router_violations $build/eco_route_drc.rpt]
 
 # Fill the rows again

@@ -95,9 +95,11 @@ before writes. ``flow/eco_functional.tcl`` works on release 1.0.1's
     type, and gets guides that reach every pin it now has; the stage fails if
     any has none. Each detailed round destroys the wires of every net in its
     set and routes them. The router holds every other wire as it stands, so a
-    pin that loses its access point (DRT-1231) adds the nets of its cell and
-    of the cells beside it, and a violation adds the nets that it names, to the
-    next round's set on their old guides; the stage fails after four rounds;
+    pin that loses its access point (DRT-1231, which stops the router while it
+    moves an untouched net) adds the nets of its cell and of the cells beside
+    it and the nets that the router's last iteration's violations name, and a
+    violation left at the end adds the nets that it names, to the next round's
+    set on their old guides; the stage fails after four rounds;
 11. fills the rows again and stops on a router violation or a clock pin over
     55 ps at TT.
 
