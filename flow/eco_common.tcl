@@ -111,18 +111,16 @@ proc cells_beside {inst} {
 
 
 # Route the changed nets alone
-# The router keeps every other wire, and holds it as it stands: a violation against a net that
-# is not routed in the round stays. The global router, in incremental mode, routes only the nets
-# made while that mode is open, so the first round makes each changed net again under its own
-# name, with its pins and signal type, and the global router gives it guides that reach every
-# pin it now has (a net with a port keeps its net and its old guides). The nets whose wires
-# cross a new cell join the changed ones from the start, and nets that join later are made
-# again the same way. Each round then destroys
-# the wires of every net routed so far and routes them in detail. A round can stop with DRT-1231
-# when a pin of an untouched net beside a new cell has lost its access point (the pin is read
-# from this stage's log, which make names in ECO_LOG), or leave violations; the nets of that
-# pin's cell and its neighbours, or the nets that the violations name, join the next round on
-# their old guides. The stage stops after four rounds.
+# The router keeps every other wire. In its first three iterations it routes only nets without
+# wires and holds the rest; later ones may move old wires beside a violation. The global router,
+# in incremental mode, routes only the nets made while that mode is open, so each net to route
+# is made again under its own name, with its pins and signal type, and the global router gives
+# it guides that reach every pin it now has (a net with a port keeps its net and its old
+# guides). The nets whose wires cross a new cell join the changed ones from the start. A pass
+# of the detailed router can stop with DRT-1231 (the pin is read from this stage's log, which
+# make names in ECO_LOG) or leave violations; the nets of that pin's cell and its neighbours,
+# or the nets that the violations name, then join the next pass, made again the same way. The
+# stage stops after eight passes.
 proc drop_wires {nets} {
     foreach net $nets {
         set wire [$net getWire]
@@ -276,19 +274,25 @@ proc route_changed {nets new_cells report} {
         set routed [lmap net [[ord::get_db_block] getNets] {expr {[signal_net $net] ? $net : [continue]}}]
     }
     set routed [route_globally $routed $report]
-    for {set round 1} {$round <= 4} {incr round} {
-        drop_wires $routed
-        puts "eco: routing round $round, [llength $routed] nets"
+    set pending $routed
+    # A pass with nets to route runs the router's first two iterations alone, in which it routes
+    # only nets without wires and holds every other, and writes the result; a pass without
+    # runs every iteration on what the last one left. The router's third iteration moves its
+    # windows, and there it stopped with DRT-1231 on a pin whose access points all lay just
+    # outside a window (builds cfr_engine_eco9 and later), which loses the whole pass.
+    for {set pass 1} {$pass <= 8} {incr pass} {
+        drop_wires $pending
+        set last_iteration [expr {[llength $pending] ? 1 : 15}]
+        puts "eco: routing pass $pass, [llength $pending] nets to route, [llength $routed] in all"
         file delete {*}[glob -nocomplain $build/${report}_drc.rpt-*.rpt]
         set failed [catch {detailed_route -output_drc $build/${report}_drc.rpt -drc_report_iter_step 1 \
-            -verbose 1 -droute_end_iter 15} message]
+            -verbose 1 -droute_end_iter $last_iteration} message]
         if {$failed} {
             if {![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
                 error $message
             }
-            # The router stops there while it moves an untouched net away from a violation, so
-            # the nets named in its last iteration's violations join too, and are then routed
-            # from the start like the changed ones.
+            # The pin's cell and its neighbours, and the nets that the last iteration's
+            # violations name, join and are routed from the start.
             set more [access_nets $routed]
             set reports [lsort -dictionary [glob -nocomplain $build/${report}_drc.rpt-*.rpt]]
             if {[llength $reports]} {
@@ -296,22 +300,27 @@ proc route_changed {nets new_cells report} {
                     lappend more $net
                 }
             }
-            puts "eco: round $round stopped on a pin without access point, [llength $more] nets join"
+            puts "eco: pass $pass stopped on a pin without access point, [llength $more] nets join"
         } else {
             set violations [router_violations $build/${report}_drc.rpt]
             if {!$violations} {
-                puts "eco: round $round routed clean"
+                puts "eco: pass $pass routed clean"
                 return [llength $routed]
             }
-            set more [violation_nets $build/${report}_drc.rpt $routed]
-            puts "eco: round $round left $violations violations, [llength $more] nets that they name join"
+            set pending {}
+            set more {}
+            if {$last_iteration > 1} {
+                set more [violation_nets $build/${report}_drc.rpt $routed]
+            }
+            puts "eco: pass $pass left $violations violations, [llength $more] nets that they name join"
         }
         if {[llength $more]} {
             set more [route_globally $more $report]
+            set pending [concat $pending $more]
+            set routed [lsort -unique [concat $routed $more]]
         }
-        set routed [lsort -unique [concat $routed $more]]
     }
-    error "eco: the changed nets are not routed clean after four rounds"
+    error "eco: the changed nets are not routed clean after eight passes"
 }
 
 # Extract and time, as sign-off does
