@@ -171,21 +171,25 @@ proc access_nets {routed} {
     return $nets
 }
 
-proc violation_nets {path routed} {
+proc named_nets {path} {
     set file [open $path]
-    set names [regexp -all -inline -line {^\s*srcs:.*$} [read $file]]
+    set lines [regexp -all -inline -line {^\s*srcs:.*$} [read $file]]
     close $file
     set nets {}
-    foreach line $names {
+    foreach line $lines {
         foreach source [regexp -all -inline {\S+} $line] {
             if {![string match net:* $source]} continue
             set net [[ord::get_db_block] findNet [string range $source 4 end]]
-            if {[signal_net $net] && $net ni $routed && $net ni $nets} {
+            if {[signal_net $net] && $net ni $nets} {
                 lappend nets $net
             }
         }
     }
     return $nets
+}
+
+proc violation_nets {path routed} {
+    return [lmap net [named_nets $path] {expr {$net in $routed ? [continue] : $net}}]
 }
 
 # Find the nets whose wires on M1, V1 or M2 cross a new cell or pass within 36 nm of it
@@ -275,50 +279,56 @@ proc route_changed {nets new_cells report} {
     }
     set routed [route_globally $routed $report]
     set pending $routed
-    # A pass with nets to route runs the router's first two iterations alone, in which it routes
-    # only nets without wires and holds every other, and writes the result; a pass without
-    # runs every iteration on what the last one left. The router's third iteration moves its
+    # Every pass runs the router's first two iterations alone, in which it routes only nets
+    # without wires and holds every other, and writes the result. Its third iteration moves its
     # windows, and there it stopped with DRT-1231 on a pin whose access points all lay just
-    # outside a window (builds cfr_engine_eco9 and later), which loses the whole pass.
+    # outside a window, which loses the whole run (builds cfr_engine_eco9 and later). After a
+    # pass, the wires of every net that a violation names are destroyed, and those nets are
+    # routed again in the next pass around the others.
     for {set pass 1} {$pass <= 8} {incr pass} {
         drop_wires $pending
-        set last_iteration [expr {[llength $pending] ? 1 : 15}]
         puts "eco: routing pass $pass, [llength $pending] nets to route, [llength $routed] in all"
         file delete {*}[glob -nocomplain $build/${report}_drc.rpt-*.rpt]
         set failed [catch {detailed_route -output_drc $build/${report}_drc.rpt -drc_report_iter_step 1 \
-            -verbose 1 -droute_end_iter $last_iteration} message]
+            -verbose 1 -droute_end_iter 1} message]
         if {$failed} {
             if {![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
                 error $message
             }
             # The pin's cell and its neighbours, and the nets that the last iteration's
-            # violations name, join and are routed from the start.
-            set more [access_nets $routed]
+            # violations name, join; the pass's own nets are still to route.
+            set named [access_nets $routed]
             set reports [lsort -dictionary [glob -nocomplain $build/${report}_drc.rpt-*.rpt]]
             if {[llength $reports]} {
-                foreach net [violation_nets [lindex $reports end] [concat $routed $more]] {
-                    lappend more $net
-                }
+                lappend named {*}[named_nets [lindex $reports end]]
             }
-            puts "eco: pass $pass stopped on a pin without access point, [llength $more] nets join"
+            puts "eco: pass $pass stopped on a pin without access point"
         } else {
             set violations [router_violations $build/${report}_drc.rpt]
             if {!$violations} {
                 puts "eco: pass $pass routed clean"
                 return [llength $routed]
             }
+            set named [named_nets $build/${report}_drc.rpt]
             set pending {}
-            set more {}
-            if {$last_iteration > 1} {
-                set more [violation_nets $build/${report}_drc.rpt $routed]
+            puts "eco: pass $pass left $violations violations"
+        }
+        set more {}
+        foreach net [lsort -unique $named] {
+            if {$net in $routed} {
+                if {$net ni $pending} {
+                    lappend pending $net
+                }
+            } else {
+                lappend more $net
             }
-            puts "eco: pass $pass left $violations violations, [llength $more] nets that they name join"
         }
         if {[llength $more]} {
             set more [route_globally $more $report]
             set pending [concat $pending $more]
             set routed [lsort -unique [concat $routed $more]]
         }
+        puts "eco: [llength $more] nets join, [llength $pending] to route again"
     }
     error "eco: the changed nets are not routed clean after eight passes"
 }

@@ -89,17 +89,20 @@ before writes. ``flow/eco_functional.tcl`` works on release 1.0.1's
 
 ``flow/eco_route.tcl`` writes ``5_3_eco.odb``:
 
-10. routes the changed nets and the repair's nets alone. The global router
-    in incremental mode routes only nets made while that mode is open, so each
-    changed net is made again under its own name, with its pins and signal
-    type, and gets guides that reach every pin it now has; the stage fails if
-    any has none. Each detailed round destroys the wires of every net in its
-    set and routes them. The router holds every other wire as it stands, so a
-    pin that loses its access point (DRT-1231, which stops the router while it
-    moves an untouched net) adds the nets of its cell and of the cells beside
-    it and the nets that the router's last iteration's violations name, and a
-    violation left at the end adds the nets that it names, to the next round's
-    set on their old guides; the stage fails after four rounds;
+10. routes the changed nets, the repair's nets and the nets whose M1, V1 or
+    M2 wires cross a new cell (they ran over fill; the router holds old wires
+    in its first iterations and could not move them off the new cells later).
+    The global router in incremental mode routes only nets made while that
+    mode is open, so each of these nets is made again under its own name, with
+    its pins and signal type, and gets guides that reach every pin it now has;
+    the stage fails if any has none. A pass with nets to route runs the
+    detailed router's first two iterations, in which it routes only nets
+    without wires, and writes the result; later passes run every iteration on
+    what is left. A pass that stops with DRT-1231 (a pin whose access points
+    all lie outside one of the router's windows) adds the nets of that pin's
+    cell and of the cells beside it and the nets that the last iteration's
+    violations name, and a pass that leaves violations adds the nets that they
+    name; the stage fails after eight passes;
 11. fills the rows again and stops on a router violation or a clock pin over
     55 ps at TT.
 
