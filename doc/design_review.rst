@@ -435,14 +435,17 @@ database (``eco/release-1.1``). The change's design review gave E1 to E7.
      - serious
      - The ECO stage removes every fill and decap cell (all named
        ``FILLER_N_*``), legalizes the new cells with every start cell locked
-       and stops if a start cell moved, repairs with new cells alone (start
-       cells are dont_touch) and fills again after routing. The frozen check
-       keeps ports, pins, pin order, outline and placement; its exceptions
-       are the fill pattern and the dead cells, by name.
+       and stops if a start cell moved, repairs with new cells alone (setup
+       repair with start cells dont_touch; hold repair adds buffers only) and
+       stops if a start cell moved or changed its master, and fills again
+       after routing. The frozen check keeps ports, pins, pin order, outline
+       and placement; its exceptions are the fill pattern and the dead cells,
+       by name, which the edit stage writes.
      - sign-off frozen, goal ``cells_moved`` at most 0
      - open: the stage checks after each legalization that no start cell moved
-       (none did in the runs of ``2026-12-25-eco-counters``); sign-off's frozen
-       check has not run, since no ECO run has finished
+       (none did in the runs of ``2026-12-25-eco-counters``, build
+       ``cfr_engine_eco9`` included, whose repair added three hold buffers);
+       sign-off's frozen check has not run, since no ECO run has finished
    * - E2
      - A new flop on a leaf under an error-unit stage gate would miss the
        drops of the cycle after a peak; a shared leaf with many more pins
@@ -504,12 +507,19 @@ database (``eco/release-1.1``). The change's design review gave E1 to E7.
      - The timing ECO of release 1.0.1 drops every signal wire in its first
        round, which for a late change would route the whole block again.
      - serious
-     - The ECO stage routes only the changed nets, and then the other nets of
-       any violation that the router leaves, and of any pin that loses its
-       access point, for at most four rounds.
+     - The ECO stage routes only the changed nets and the nets whose wires
+       cross a new cell, and then the other nets of any violation that the
+       router leaves and of any pin that loses its access point, in at most
+       eight passes, and fails if violations remain.
      - frozen figure ``nets_rerouted`` (at most 2,700, derived from the
        patch's synthesis); ``scripts/hold_margin`` on the ECO's final
        database
-     - fails: the incremental route left 716 violations in every round
-       (``2026-12-25-eco-counters``), so the stage routes every signal net
-       again (58,355 in the diagnostic run), which cannot meet the bound
+     - fails: routing the changed nets alone is not clean
+       (``2026-12-25-eco-counters``). The first rounds left 716 violations;
+       with guides for the new nets (build ``cfr_engine_eco9``), the nets that
+       cross new cells routed too (2,338) and passes of the router's first two
+       iterations, 192 to 381 violations remain, and the router's third
+       iteration stops with DRT-1231; the stage no longer falls back to a full
+       reroute, so it fails there. Making every net again and routing all of
+       them (``cfr_engine_eco10``) was clean but broke the clocks (108.2 ps at
+       TT). ``scripts/hold_margin`` has not run on an ECO database

@@ -119,8 +119,8 @@ proc cells_beside {inst} {
 # guides). The nets whose wires cross a new cell join the changed ones from the start. A pass
 # of the detailed router can stop with DRT-1231 (the pin is read from this stage's log, which
 # make names in ECO_LOG) or leave violations; the nets of that pin's cell and its neighbours,
-# or the nets that the violations name, then join the next pass, made again the same way. The
-# stage stops after eight passes.
+# or the nets that the violations name, then join the next pass on their old guides. The stage
+# stops after eight passes.
 proc drop_wires {nets} {
     foreach net $nets {
         set wire [$net getWire]
@@ -134,6 +134,7 @@ proc make_again {net} {
     set block [ord::get_db_block]
     set name [$net getName]
     set type [$net getSigType]
+    set rule [$net getNonDefaultRule]
     set iterms [$net getITerms]
     foreach iterm $iterms {
         $iterm disconnect
@@ -141,6 +142,9 @@ proc make_again {net} {
     odb::dbNet_destroy $net
     set net [odb::dbNet_create $block $name]
     $net setSigType $type
+    if {$rule ne "NULL"} {
+        $net setNonDefaultRule $rule
+    }
     foreach iterm $iterms {
         $iterm connect $net
     }
@@ -260,9 +264,12 @@ proc route_globally {nets report} {
         }
     }]
     global_route -end_incremental -congestion_report_file $build/${report}_congestion.rpt
-    set missing [llength [lmap net $nets {expr {[llength [$net getGuides]] ? [continue] : $net}}]]
-    if {$missing} {
-        error "eco: $missing nets have no route guides after the global route"
+    # A net of fewer than two pins has nothing to route.
+    set missing [lmap net $nets {
+        expr {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 ? [continue] : [$net getName]}
+    }]
+    if {[llength $missing]} {
+        error "eco: [llength $missing] nets have no route guides after the global route: [lrange $missing 0 4]"
     }
     return $nets
 }
@@ -279,6 +286,10 @@ proc route_changed {nets new_cells report} {
     }
     set routed [route_globally $routed $report]
     set pending $routed
+    set last_iteration 1
+    if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+        set last_iteration 15
+    }
     # Every pass runs the router's first two iterations alone, in which it routes only nets
     # without wires and holds every other, and writes the result. Its third iteration moves its
     # windows, and there it stopped with DRT-1231 on a pin whose access points all lay just
@@ -290,7 +301,7 @@ proc route_changed {nets new_cells report} {
         puts "eco: routing pass $pass, [llength $pending] nets to route, [llength $routed] in all"
         file delete {*}[glob -nocomplain $build/${report}_drc.rpt-*.rpt]
         set failed [catch {detailed_route -output_drc $build/${report}_drc.rpt -drc_report_iter_step 1 \
-            -verbose 1 -droute_end_iter 1} message]
+            -verbose 1 -droute_end_iter $last_iteration} message]
         if {$failed} {
             if {![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
                 error $message
@@ -323,8 +334,10 @@ proc route_changed {nets new_cells report} {
                 lappend more $net
             }
         }
+        # Nets that join route on their old guides: making a net again after the detailed
+        # router has read the design crashed it (signal 11 in the second pass of build
+        # cfr_engine_eco9).
         if {[llength $more]} {
-            set more [route_globally $more $report]
             set pending [concat $pending $more]
             set routed [lsort -unique [concat $routed $more]]
         }

@@ -32,7 +32,7 @@ set report [open $build/5_3_eco.rpt a]
 puts $report [format "%-28s %d" "router violations" $violations]
 puts $report [format "%-28s slew %d  load %d" "pins over Liberty limits" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-puts -nonewline $report [exec cat $build/eco_counts.txt]
+puts $report [exec cat $build/eco_counts.txt]
 puts $report [format "%-28s %d" "cells added by the repair" [llength [read_names $build/eco_repair_cells.txt]]]
 puts $report [format "%-28s %d" "nets routed again" $nets_routed]
 close $report

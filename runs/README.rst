@@ -168,3 +168,23 @@ is 5:1 at 54% starting utilization. Each run's record is in its folder.
      - 0 router violations
      - not read
      - 322.65 x 64.53
+   * - ``2026-12-25-eco-counters`` (``cfr_engine_eco9``)
+     - e9225a9 to b842aea, the ECO in three sessions (edits, repair, routing)
+     - repair: 3 hold buffers, no setup repair needed; detailed route of the changed nets not clean (192 to 381 violations, DRT-1231 in the router's third iteration)
+     - +44.8 before the repair (start parasitics and placement estimates)
+     - not read
+     - -6.4 before the repair, +6.3 after (the resizer's estimate)
+     - not read
+     - 192 router violations at best
+     - not read
+     - 322.65 x 64.53
+   * - ``2026-12-25-eco-counters`` (``cfr_engine_eco10``)
+     - b842aea with ``ECO_ROUTE_ALL=1``, every signal net made again and routed
+     - detailed route clean; clock-pin slew 108.2 ps at TT
+     - -222.4
+     - -21,102.4
+     - -54.1 FF
+     - not read
+     - 0 router violations
+     - not read
+     - 322.65 x 64.53

@@ -95,14 +95,18 @@ before writes. ``flow/eco_functional.tcl`` works on release 1.0.1's
     The global router in incremental mode routes only nets made while that
     mode is open, so each of these nets is made again under its own name, with
     its pins and signal type, and gets guides that reach every pin it now has;
-    the stage fails if any has none. A pass with nets to route runs the
-    detailed router's first two iterations, in which it routes only nets
-    without wires, and writes the result; later passes run every iteration on
-    what is left. A pass that stops with DRT-1231 (a pin whose access points
+    the stage fails if any has none. Every pass runs the detailed router's
+    first two iterations alone, in which it routes only nets without wires
+    and holds the rest, and writes the result (its third iteration moves its
+    windows and stopped with DRT-1231). A pass that stops with DRT-1231 (a pin whose access points
     all lie outside one of the router's windows) adds the nets of that pin's
     cell and of the cells beside it and the nets that the last iteration's
-    violations name, and a pass that leaves violations adds the nets that they
-    name; the stage fails after eight passes;
+    violations name, and a pass that leaves violations routes again every net
+    that they name, around the others (nets that join route on their old
+    guides, since making a net again after the detailed router has read the
+    design crashed it); the stage fails after eight passes. In the
+    development runs these passes did not converge
+    (``runs/2026-12-25-eco-counters``);
 11. fills the rows again and stops on a router violation or a clock pin over
     55 ps at TT.
 

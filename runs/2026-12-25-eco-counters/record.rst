@@ -112,3 +112,112 @@ has been measured by sign-off.
 What was not run: the ECO's final stage, sign-off of ``cfr_engine_eco``
 (gate simulation, equivalence, frozen, timing, layout, decks), every project
 script on an ECO database, and ``make signoff`` from a fresh clone.
+
+The ECO in three sessions (build ``cfr_engine_eco9``)
+-----------------------------------------------------
+
+Commits e9225a9 to b842aea split the stage into three OpenROAD sessions: the
+edits (``flow/eco_functional.tcl``), the repair (``flow/eco_repair.tcl``) and
+the routing (``flow/eco_route.tcl``), each from the database that the one
+before writes. The start database and the patched synthesis are those of the
+runs above; each session ran by hand with the environment that make sets, at
+8 threads.
+
+Edits, as before: 811 cone cells, 67 registers and one scan-enable buffer
+added (879 cells), 472 dead cells removed, 1,580 changed nets. No start cell
+moved. The edit stage now writes the frozen check's exceptions
+(``frozen_removed.toml``: fill, decap and the 472 cells by name).
+
+Repair. The repair session runs no global route, and times every net that
+the edits left alone, and every clock net, on release 1.0.1's extracted
+parasitics (662 changed nets on placement estimates). Two first attempts
+failed and were changed:
+
+* With the clock leaves on placement estimates, start paths showed hold
+  misses of -7.3 ps (the estimate moved the registers' clock arrival).
+* With the start cells dont_touch, the hold repair stopped::
+
+      [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_tracker.strobe_taken$_SDFF_PP0_/QN'.
+
+  since it has to reconnect a start register's pin. The marks now cover the
+  setup repair alone; the stage still stops if a start cell moved or changed
+  its master.
+
+The final repair session read::
+
+    eco: 1580 changed nets, 662 of them left out of the start parasitics
+    eco: before the repair, worst setup 44.8 ps, worst hold -6.4 ps
+    eco: 3 cells added by the repair
+
+Setup needed no repair (44.8 ps against the 20 ps margin). The two hold
+paths were the change's own: a new register's scan output straight into the
+next chain member (``u_regs.u_protected_count.count[23]`` to
+``u_error.weight_scaled_c4[10]/SI``, -3.5 ps) and
+``u_tracker.strobe_taken``, whose output gained a load, to the SRAM's
+``we_in`` (-6.4 ps). The resizer's own figure after three hold buffers was
++6.3 ps; it read no routed parasitics. RSZ-0074 did not appear, since the
+session has no global routes, but no setup repair ran either, so the
+buffering moves that failed before were not exercised.
+
+Routing. Found and changed, in order:
+
+* In a fresh session the global router's incremental mode routed nothing::
+
+      [INFO GRT-0009] rerouting 0 nets.
+
+  The new nets had no guides (702 of the 1,584 nets to route had any, from
+  release 1.0.1's flow), and reconnecting a pin or moving a cell did not mark
+  a net. A net that is made again under its own name (pins, signal type and
+  non-default rule kept) is routed: 882 nets, and every net to route then had
+  guides.
+* Each round routing every changed net again stopped in the router's third
+  iteration with DRT-1231, on a pin beside a new cell
+  (``u_peak.threshold_square_c4[3][0]/SE``, then ``u_peak.power_c3[10]/SE``,
+  then ``u_peak.power_c3[8]/D``), after 733 violations in its second
+  iteration. The router's source raises the error when none of a pin's
+  access points lies inside its window; pin access itself left no pin without
+  a preferred access point.
+* With the nets that the last iteration's violations name added as well, the
+  second round left 668 violations, and from its fifth iteration on the
+  router did nothing with them (0 s an iteration). Most were M2 shorts and
+  end-of-line spacing between old wires that had run over fill and the new
+  cells' pins and blockages (73 shorts of an old net with a new register's
+  M2 blockage).
+* The 754 nets whose M1, V1 or M2 wires cross a new cell were then routed
+  from the first round (2,338 nets in all). The second iteration left 192
+  violations, and the third stopped with DRT-1231 on
+  ``gen_slice[1].u_gen.product_ii_c20[0][12]/SE``, far from any new cell, on
+  a scan-enable net that crosses one.
+* Passes of the router's first two iterations alone: the first left 192
+  violations; making the joining nets again after the router had read the
+  design crashed the second pass (signal 11); without that, the passes that
+  routed the named nets again around the others left 292 and then 381
+  violations, so they do not converge. Of the 381, 188 are cut spacing
+  (177 on V5), 149 of them on the copied cone's own nets (``eco_net_*``),
+  29 on SRAM output nets and 10 on other old nets; 114 violations are on M2.
+
+A diagnostic run (build ``cfr_engine_eco10``, ``ECO_ROUTE_ALL=1``, every
+signal net made again and routed in one run of 15 iterations) routed clean,
+but its clocks broke::
+
+    setup at SS                  WNS   -222.4 ps  TNS   -21102.4 ps
+    hold at FF                   WNS    -54.1 ps  TNS    -1430.0 ps
+    clock-pin slew               108.2 ps at TT, 104 of 6058 pins over 55 ps
+
+The earlier full reroutes, which only destroyed the wires, gave -36.5 ps and
+-0.8 ps, so making every net again loses something that the clock nets need;
+the cause was not found.
+
+State at the end of these runs: the repair works with new cells alone on the
+edited layout; routing only the changed nets is not solved, so review case
+E7 still fails and no ECO database exists. The size of the change comes from
+the copied read-data cone: it replaces the whole read multiplexer of
+``u_regs.cfr_rdata`` (878 new nets, which carry most of the violations
+left), and the 256 SRAM output nets and 324 register outputs that it reads
+gain loads and are routed again, where the change needs only the
+multiplexer's last stages. Nothing of release 1.1 has been signed off.
+
+What was not run: the ECO's final stage, sign-off of ``cfr_engine_eco``, the
+project scripts and views on an ECO database, and ``make signoff`` from a
+fresh clone (three clones were started and stopped when the routing code
+changed under them).

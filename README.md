@@ -66,20 +66,24 @@ list), which `scripts/eco_tree` applies to a copy of the sources in
 `build/cfr_engine_eco/src`. The model and bench changes were written from the
 interface specification, not by the author of the RTL change.
 
-The ECO stage (`flow/eco_cones.py`, `flow/eco_functional.tcl`,
-`eco/release-1.1/README.rst`) synthesizes the patched RTL with the release's
-settings, copies the cones of the 67 new and 32 changed registers into
-release 1.0.1's final database, removes the cells left dead, places the new
-cells with every start cell locked, hangs the new flops on ungated `clk_cfr`
-leaves, stitches them into the scan chains, routes, repairs with new cells
-alone and fills again. `signoff/cfr_engine_eco.toml` is its sign-off
+The ECO stage (`flow/eco_cones.py`, then three OpenROAD sessions:
+`flow/eco_functional.tcl`, `flow/eco_repair.tcl`, `flow/eco_route.tcl`; steps
+in `eco/release-1.1/README.rst`) synthesizes the patched RTL with the
+release's settings, copies the cones of the 67 new and 32 changed registers
+into release 1.0.1's final database, removes the cells left dead, places the
+new cells with every start cell locked, hangs the new flops on ungated
+`clk_cfr` leaves and stitches them into the scan chains; repairs with new
+cells alone on release 1.0.1's parasitics for every unchanged net; routes the
+changed nets and the nets that cross new cells; and fills again. `signoff/cfr_engine_eco.toml` is its sign-off
 configuration, with a `[frozen]` table and bounds on the frozen figures
 derived from the patch's synthesis. `make signoff` now builds and judges
 both releases.
 
 Where release 1.1 stands (figures from the development runs of
-`runs/2026-12-25-eco-counters`, on a copy of the release 1.0.1 database of
-run `2026-12-25-release-1.0.1`, none of them from `make signoff`):
+`runs/2026-12-25-eco-counters` with the ECO scripts as committed in the
+landing commit's history, on a copy of the release 1.0.1 database of run
+`2026-12-25-release-1.0.1`, none of them from `make signoff`; the route
+stage's report line for the edit counts was mended after the last run):
 
 | Item | State |
 |---|---|
@@ -87,12 +91,12 @@ run `2026-12-25-release-1.0.1`, none of them from `make signoff`):
 | Bench on the patched RTL | 12 of 12 runs pass, with the new cases `drops` (E2) and `drops_reset` (E4); coverage 100.0% lines, 99.8% branches; mutants 27 of 30 (90%) and 19 of 20 in control logic (95%), which passes the bars |
 | Mutant survivor in the new logic | `u_busy_count.nibble_full[5]` stuck at 0 shows only past 2^24 events, which no bench run reaches; not answered by a test |
 | Patched synthesis and cones | 811 cone cells, 67 new registers, 32 changed registers (`u_regs.cfr_rdata`); 472 dead cells removed |
-| Placement | no start cell moves; setup +9.0 ps and hold -19.2 ps on placement estimates before routing |
-| Routing | incremental rounds left 716 violations whatever was freed; every signal net routed again left none (worst setup -36.5 ps and worst hold -0.8 ps over SS, TT and FF after extraction, before repair) |
-| Repair | stopped in four runs: RSZ-0074 (a buffer tree that the resizer builds from global routes), a crash in buffer removal, and RSZ-0074 twice more, on placement estimates and after a fresh global route; not solved |
-| Sign-off of release 1.1 | not run: no ECO run has finished |
-| `nets_rerouted` (E7) | cannot meet its bound of 2,700 while the stage routes every net again |
-| Release run from a fresh clone | not run |
+| Placement | no start cell moves |
+| Repair | solved in its own session without global routes (build `cfr_engine_eco9`): setup +44.8 ps and hold -6.4 ps on release 1.0.1's parasitics and placement estimates; three hold buffers, +6.3 ps by the resizer's estimate; no setup repair was needed, so the buffering moves that stopped earlier runs with RSZ-0074 were not exercised |
+| Routing | not solved: with guides for the new nets and the 754 nets that cross new cells (2,338 nets), 192 to 381 router violations remain and the router's third iteration stops with DRT-1231; the stage fails there. Making every net again and routing them all was clean but broke the clocks (108.2 ps at TT, setup -222.4 ps) |
+| Sign-off of release 1.1 | not run: no ECO run has finished; `make signoff` fails in the ECO's route stage |
+| `nets_rerouted` (E7) | not measured; the route stage would route 2,338 nets or more, against the bound of 2,700 |
+| Release run from a fresh clone | not run (three clones were started and stopped when the route stage changed) |
 
 CI runs release 1.1's design and bench checks on the patched tree.
 
@@ -109,7 +113,13 @@ to the output registers is judged.
 Open:
 
 * Release 1.1 (the drop counters, with the change's review cases E1 to
-  E7): the ECO stage has not yet finished a run; see "Release 1.1" above.
+  E7): the ECO's route stage does not route the changed nets clean, so no ECO
+  run has finished; see "Release 1.1" above. The copied read-data cone
+  replaces the whole read multiplexer, so 580 nets of SRAM and register
+  outputs gain loads and are routed again, besides the cone's own 878 nets,
+  which carry most of the violations left (cut spacing on V5 along their
+  long runs); reusing the old multiplexer's unchanged stages would shrink
+  the change.
 * Review case D2: cycles 19 and 26 are spare copy stages. Removing them needs
   a longer error path, so that the error crosses the strip into each generator
   at cycle 19, and a recut of the error unit. Not made.
@@ -205,7 +215,7 @@ Other targets:
 | `make scan`, `cts`, `groute`, `droute`, `eco`, `final` | the back half, one stage each |
 | `make signoff` | rebuilds release 1.0.1 to GDS and then release 1.1 by its ECO, runs `signoff run` whole on both configurations and every project script on both databases, and prints a summary of each; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make signoff-1.0.1`, `make eco-signoff` | one release's half of `make signoff` |
-| `make eco-tree`, `eco-synth`, `eco-functional`, `eco-final` | release 1.1's stages in `build/cfr_engine_eco/`: the patched tree, its synthesis, the ECO on release 1.0.1's final database, and the GDS |
+| `make eco-tree`, `eco-synth`, `eco-functional`, `eco-final` | release 1.1's stages in `build/cfr_engine_eco/`: the patched tree, its synthesis, the ECO on release 1.0.1's final database (edits, repair and routing, each in a session of its own), and the GDS |
 | `make views` | release 1.1's hand-off views in `build/cfr_engine_eco/views/` (`RELEASE=1.0.1` for release 1.0.1's, in `build/cfr_engine/views/`), read back by `scripts/check_views` |
 
 `make views` writes the hand-off views into `build/cfr_engine/views/` from the
