@@ -196,6 +196,14 @@ Routing. Found and changed, in order:
   (177 on V5), 149 of them on the copied cone's own nets (``eco_net_*``),
   29 on SRAM output nets and 10 on other old nets; 114 violations are on M2.
 
+An experiment with scripts outside the repository (build
+``cfr_engine_eco11``, from the same repaired database) wrote the database
+after the first pass (192 violations) and ran the router's every iteration on
+it in a fresh session. It started at 164 violations and stopped in its third
+iteration with DRT-1231 on the same pin,
+``gen_slice[1].u_gen.product_ii_c20[0][12]/SE``, so the error does not come
+from state that one session carries from pass to pass.
+
 A diagnostic run (build ``cfr_engine_eco10``, ``ECO_ROUTE_ALL=1``, every
 signal net made again and routed in one run of 15 iterations) routed clean,
 but its clocks broke::
