@@ -201,8 +201,9 @@ floorplan, power grid and placement, and holds the placed database to the
 floorplan targets, the stage balance and, with `signoff run --early`, to its
 constraints. It also lays out release 1.1's patched tree and runs the sign-off
 tool's design and bench checks on it (`make ci-eco-bench`). On a clean clone
-of commit deed6ca with an empty home directory it passed in 881 s
-(14.7 min), beside an ECO routing run (1,010 s on commit c6f5f96 beside two).
+of commit ac1c5be with an empty home directory it passed in 955 s
+(15.9 min), beside an ECO routing run (881 s on commit deed6ca, also beside
+one).
 
 Other targets:
 
