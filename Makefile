@@ -352,11 +352,43 @@ $(ECO_BUILD)/eco_repaired.odb: $(ECO_BUILD)/repair.inputs
 	$(call run_stage,eco-repair,$(ECO_RUN) $(OPENROAD) flow/eco_repair.tcl,$(ECO_LOGS))
 	@grep '^eco:' $(ECO_LOGS)/eco-repair.log
 
+# A route stage starts again from its input database, up to six times, while the detailed router
+# stops with DRT-1231 and the stage writes the pin's net to route it too (flow/eco_common.tcl).
+# $(1) is the round, $(2) the stage's name, $(3) the prefix of its router files.
+define eco_route
+	@rm -f $(ECO_BUILD)/$(3)_extra.txt
+	@mkdir -p $(ECO_LOGS); \
+	for attempt in 1 2 3 4 5 6; do \
+		log=$(ECO_LOGS)/$(2)-$$attempt.log; \
+		echo "$(2): attempt $$attempt, log in $$log"; start=$$(date +%s); \
+		if $(ECO_RUN) ECO_ROUND=$(1) ECO_LOG=$$log $(OPENROAD) flow/eco_route.tcl > $$log 2>&1; then \
+			cp $$log $(ECO_LOGS)/$(2).log; echo "$(2): done in $$(( $$(date +%s) - start )) s"; exit 0; \
+		fi; \
+		if ! grep -q '^eco: restart with' $$log; then tail -n 30 $$log; echo "$(2): FAILED"; exit 1; fi; \
+		grep '^eco: restart with' $$log; \
+	done; \
+	echo "$(2): FAILED, DRT-1231 in six attempts"; exit 1
+endef
+
 $(ECO_BUILD)/route.inputs: $(COMMON) flow/eco_common.tcl flow/eco_route.tcl $(SDC) $(ECO_BUILD)/eco_repaired.odb FORCE
 	$(stamp)
 
-$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/route.inputs
-	$(call run_stage,eco-route,$(ECO_RUN) ECO_LOG=$(ECO_LOGS)/eco-route.log $(OPENROAD) flow/eco_route.tcl,$(ECO_LOGS))
+$(ECO_BUILD)/eco_routed.odb: $(ECO_BUILD)/route.inputs
+	$(call eco_route,1,eco-route,eco_route)
+	@cat $(ECO_BUILD)/eco_routed.rpt
+
+$(ECO_BUILD)/fix.inputs: $(COMMON) flow/eco_common.tcl flow/eco_fix.tcl $(SDC) $(ECO_BUILD)/eco_routed.odb FORCE
+	$(stamp)
+
+$(ECO_BUILD)/eco_fixed.odb: $(ECO_BUILD)/fix.inputs
+	$(call run_stage,eco-fix,$(ECO_RUN) $(OPENROAD) flow/eco_fix.tcl,$(ECO_LOGS))
+	@grep '^eco:' $(ECO_LOGS)/eco-fix.log
+
+$(ECO_BUILD)/route2.inputs: $(COMMON) flow/eco_common.tcl flow/eco_route.tcl $(SDC) $(ECO_BUILD)/eco_fixed.odb FORCE
+	$(stamp)
+
+$(ECO_BUILD)/5_3_eco.odb: $(ECO_BUILD)/route2.inputs
+	$(call eco_route,2,eco-route-again,eco_route2)
 	@cat $(ECO_BUILD)/5_3_eco.rpt
 
 $(ECO_BUILD)/final.inputs: $(COMMON) flow/final.tcl flow/stream_gds.py $(SDC) $(ECO_BUILD)/5_3_eco.odb FORCE

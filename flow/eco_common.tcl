@@ -40,6 +40,61 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Remove every fill and decap cell and return how many
+# Every free site of a filled database holds fill or decap, so new cells have no room until
+# they go. Both are put back after routing.
+proc remove_fill {} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match FILLER* $master] || [string match DECAP* $master]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    return $removed
+}
+
+# Return a set of the given names, and a set of the names of every other cell (the start cells)
+proc split_cells {new_list} {
+    set new_names [dict create]
+    foreach name $new_list {
+        dict set new_names $name 1
+    }
+    set start_names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $new_names [$inst getName]]} {
+            dict set start_names [$inst getName] 1
+        }
+    }
+    return [list $new_names $start_names]
+}
+
+# Mark the start cells dont_touch, or clear every mark
+proc mark_start_cells {start_names mark} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {!$mark || [dict exists $start_names [$inst getName]]} {
+            $inst setDoNotTouch $mark
+        }
+    }
+}
+
+# Print the worst setup and hold slack, write the worst endpoints of each path group, and
+# return both slacks
+proc report_worst {path count label} {
+    set worst [list [sta::worst_slack -max] [sta::worst_slack -min]]
+    puts [format "eco: %s, worst setup %.1f ps, worst hold %.1f ps" $label {*}$worst]
+    report_checks -path_delay max -group_path_count $count -format end > $path
+    report_checks -path_delay min -group_path_count $count -format end >> $path
+    return $worst
+}
+
+# Repair margins of the repair stages
+# They leave the start paths alone: release 1.0.1 signed off with setup above 44 ps and hold
+# above 9 ps, so only paths through the change fall below them.
+set eco_setup_margin_ps 20
+set eco_hold_margin_ps 8
+
 # Legalize the new cells with every start cell locked
 set new_cell_padding_sites 2
 # A new cell keeps two sites clear of its neighbours. One that abuts a start cell changes that
@@ -114,13 +169,13 @@ proc cells_beside {inst} {
 # The router keeps every other wire. In its first three iterations it routes only nets without
 # wires and holds the rest; later ones may move old wires beside a violation. The global router,
 # in incremental mode, routes only the nets made while that mode is open, so each net to route
-# is made again under its own name, with its pins and signal type, and the global router gives
-# it guides that reach every pin it now has (a net with a port keeps its net and its old
-# guides). The nets whose wires cross a new cell join the changed ones from the start. A pass
-# of the detailed router can stop with DRT-1231 (the pin is read from this stage's log, which
-# make names in ECO_LOG) or leave violations; the nets of that pin's cell and its neighbours,
-# or the nets that the violations name, then join the next pass on their old guides. The stage
-# stops after eight passes.
+# is made again under its own name, with its pins, signal type and non-default rule, and the
+# global router gives it guides that reach every pin it now has (a net with a port keeps its net
+# and its old guides). The nets whose wires cross a new cell join the changed ones from the
+# start. The detailed router then runs once, every iteration. Where it stops with DRT-1231 (a
+# pin without access point; the pin is read from this stage's log, which make names in
+# ECO_LOG), the pin's net is written to a list, and make runs the stage again from the repaired
+# database with that net's wires destroyed too.
 proc drop_wires {nets} {
     foreach net $nets {
         set wire [$net getWire]
@@ -163,9 +218,19 @@ proc access_nets {routed} {
     foreach {match pin} $pins {
         set cut [string last / $pin]
         set inst [find_instance [string map {\\ ""} [string range $pin 0 [expr {$cut - 1}]]]]
+        set iterm [find_pin $inst [string range $pin [expr {$cut + 1}] end]]
+        # The pin's own net, or if that is routed again already, the nets of its cell and of
+        # the cells beside it
+        set net [$iterm getNet]
+        if {[signal_net $net] && $net ni $routed} {
+            if {$net ni $nets} {
+                lappend nets $net
+            }
+            continue
+        }
         foreach cell [concat [list $inst] [cells_beside $inst]] {
-            foreach iterm [$cell getITerms] {
-                set net [$iterm getNet]
+            foreach other [$cell getITerms] {
+                set net [$other getNet]
                 if {[signal_net $net] && $net ni $routed && $net ni $nets} {
                     lappend nets $net
                 }
@@ -173,27 +238,6 @@ proc access_nets {routed} {
         }
     }
     return $nets
-}
-
-proc named_nets {path} {
-    set file [open $path]
-    set lines [regexp -all -inline -line {^\s*srcs:.*$} [read $file]]
-    close $file
-    set nets {}
-    foreach line $lines {
-        foreach source [regexp -all -inline {\S+} $line] {
-            if {![string match net:* $source]} continue
-            set net [[ord::get_db_block] findNet [string range $source 4 end]]
-            if {[signal_net $net] && $net ni $nets} {
-                lappend nets $net
-            }
-        }
-    }
-    return $nets
-}
-
-proc violation_nets {path routed} {
-    return [lmap net [named_nets $path] {expr {$net in $routed ? [continue] : $net}}]
 }
 
 # Find the nets whose wires on M1, V1 or M2 cross a new cell or pass within 36 nm of it
@@ -254,6 +298,8 @@ proc nets_over_cells {cells} {
 # Route nets globally afresh, each made again, and return them
 proc route_globally {nets report} {
     global build
+    global min_routing_layer max_routing_layer routing_adjustment
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
     global_route -start_incremental
     set nets [lmap net $nets {
         if {[llength [$net getBTerms]]} {
@@ -276,74 +322,51 @@ proc route_globally {nets report} {
 
 proc route_changed {nets new_cells report} {
     global build
+    set block [ord::get_db_block]
     set routed [lsort -unique [lmap net $nets {expr {[signal_net $net] ? $net : [continue]}}]]
     set over [lmap net [nets_over_cells $new_cells] {expr {[signal_net $net] && $net ni $routed ? $net : [continue]}}]
     puts "eco: [llength $over] more nets have wires over the new cells"
     set routed [concat $routed $over]
+    # Nets that an earlier attempt of this stage found at a pin without access point
+    set extra_file $build/${report}_extra.txt
+    set extra {}
+    if {[file exists $extra_file]} {
+        set extra [lmap name [read_names $extra_file] {
+            set net [$block findNet $name]
+            expr {$net eq "NULL" ? [error "eco: no net $name"] : $net}
+        }]
+        set extra [lmap net $extra {expr {$net ni $routed ? $net : [continue]}}]
+        puts "eco: [llength $extra] more nets from earlier attempts' pins without access point"
+        set routed [concat $routed $extra]
+    }
     # ECO_ROUTE_ALL=1 routes every signal net, for a diagnostic run.
     if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
-        set routed [lmap net [[ord::get_db_block] getNets] {expr {[signal_net $net] ? $net : [continue]}}]
+        set routed [lmap net [$block getNets] {expr {[signal_net $net] ? $net : [continue]}}]
     }
     set routed [route_globally $routed $report]
-    set pending $routed
-    set last_iteration 1
-    if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
-        set last_iteration 15
+    drop_wires $routed
+    puts "eco: routing [llength $routed] nets"
+    # One run of the detailed router, every iteration. Its first iterations route only nets
+    # without wires and hold every other; later ones rip up around the violations.
+    set failed [catch {detailed_route -output_drc $build/${report}_drc.rpt -verbose 1} message]
+    if {!$failed} {
+        return [llength $routed]
     }
-    # Every pass runs the router's first two iterations alone, in which it routes only nets
-    # without wires and holds every other, and writes the result. Its third iteration moves its
-    # windows, and there it stopped with DRT-1231 on a pin whose access points all lay just
-    # outside a window, which loses the whole run (builds cfr_engine_eco9 and later). After a
-    # pass, the wires of every net that a violation names are destroyed, and those nets are
-    # routed again in the next pass around the others.
-    for {set pass 1} {$pass <= 8} {incr pass} {
-        drop_wires $pending
-        puts "eco: routing pass $pass, [llength $pending] nets to route, [llength $routed] in all"
-        file delete {*}[glob -nocomplain $build/${report}_drc.rpt-*.rpt]
-        set failed [catch {detailed_route -output_drc $build/${report}_drc.rpt -drc_report_iter_step 1 \
-            -verbose 1 -droute_end_iter $last_iteration} message]
-        if {$failed} {
-            if {![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
-                error $message
-            }
-            # The pin's cell and its neighbours, and the nets that the last iteration's
-            # violations name, join; the pass's own nets are still to route.
-            set named [access_nets $routed]
-            set reports [lsort -dictionary [glob -nocomplain $build/${report}_drc.rpt-*.rpt]]
-            if {[llength $reports]} {
-                lappend named {*}[named_nets [lindex $reports end]]
-            }
-            puts "eco: pass $pass stopped on a pin without access point"
-        } else {
-            set violations [router_violations $build/${report}_drc.rpt]
-            if {!$violations} {
-                puts "eco: pass $pass routed clean"
-                return [llength $routed]
-            }
-            set named [named_nets $build/${report}_drc.rpt]
-            set pending {}
-            puts "eco: pass $pass left $violations violations"
-        }
-        set more {}
-        foreach net [lsort -unique $named] {
-            if {$net in $routed} {
-                if {$net ni $pending} {
-                    lappend pending $net
-                }
-            } else {
-                lappend more $net
-            }
-        }
-        # Nets that join route on their old guides: making a net again after the detailed
-        # router has read the design crashed it (signal 11 in the second pass of build
-        # cfr_engine_eco9).
-        if {[llength $more]} {
-            set pending [concat $pending $more]
-            set routed [lsort -unique [concat $routed $more]]
-        }
-        puts "eco: [llength $more] nets join, [llength $pending] to route again"
+    if {![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
+        error $message
     }
-    error "eco: the changed nets are not routed clean after eight passes"
+    # DRT-1231: a pin without access point in a window of the router, on a net that was not
+    # routed again (gen_slice[1].u_gen.product_ii_c20[0][12]/SE in builds cfr_engine_eco9 and
+    # eco11). The design cannot be edited again once the router has read it (signal 11 in build
+    # cfr_engine_eco9), so the pins' nets are written for the next attempt of this stage, which
+    # starts again from the repaired database and destroys their wires too.
+    set more [access_nets $routed]
+    if {![llength $more]} {
+        error "eco: DRT-1231 on a pin whose cell and neighbours have no net left to route again"
+    }
+    write_names $extra_file [lsort [lmap net [concat $extra $more] {$net getName}]]
+    puts "eco: restart with [llength $more] more nets: [lmap net $more {$net getName}]"
+    error "eco: restart"
 }
 
 # Extract and time, as sign-off does

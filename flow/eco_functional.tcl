@@ -39,16 +39,7 @@ puts "eco: [llength $unloaded_at_start] cells of the start database drive nothin
 set start_cells [note_placement]
 
 # Remove fill and decap
-# Every free site of the final database holds fill or decap, so the new cells have no room
-# until they go. Both are put back after routing.
-set fill_removed 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match FILLER* $master] || [string match DECAP* $master]} {
-        odb::dbInst_destroy $inst
-        incr fill_removed
-    }
-}
+set fill_removed [remove_fill]
 puts "eco: $fill_removed fill and decap cells removed"
 
 # Resolve an endpoint of the patch to a net of the database

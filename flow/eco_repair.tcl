@@ -11,63 +11,45 @@ set start_build $::env(ECO_START_BUILD)
 open_eco_database $build/eco_edited.odb
 set block [ord::get_db_block]
 
-set added [dict create]
-foreach name [read_names $build/eco_added_cells.txt] {
-    dict set added $name 1
-}
-set start_names [dict create]
-foreach inst [$block getInsts] {
-    if {![dict exists $added [$inst getName]]} {
-        dict set start_names [$inst getName] 1
-    }
-}
+lassign [split_cells [read_names $build/eco_added_cells.txt]] added start_names
 set start_cells [note_placement $start_names]
 set changed_nets [read_names $build/eco_changed_nets.txt]
 
-# Copy the start database's parasitics without the changed nets
-# A changed net that the edits did not create must be found in the file's name map, so that a
-# difference in how names are written cannot leave its old parasitics in place.
+# Copy a parasitics file without the named nets
+# Each named net that the edits did not create must be found in the file, so that a difference
+# in how names are written cannot leave its old parasitics in place. The file escapes dots and
+# dollars as well as brackets, so names compare without escapes. Returns the names not found.
 proc copy_spef_without {source target names} {
-    # The file escapes dots and dollars as well as brackets, so names compare without escapes.
-    set skip [dict create]
+    set wanted [dict create]
     foreach name $names {
-        dict set skip [string map {\\ ""} $name] 1
+        dict set wanted [string map {\\ ""} $name] 1
     }
     set ids [dict create]
     set in_map 0
-    set skipping 0
-    set skipped 0
+    set in_net 0
     set input [open $source]
     set output [open $target w]
     while {[gets $input line] >= 0} {
         if {$line eq "*NAME_MAP"} {
             set in_map 1
         } elseif {$in_map && [regexp {^(\*\d+) (\S+)$} $line match id name]} {
-            set name [string map {\\ ""} $name]
-            if {[dict exists $skip $name]} {
-                dict set ids $id $name
-                dict unset skip $name
-            }
+            dict set ids $id [string map {\\ ""} $name]
         } elseif {[regexp {^\*D_NET (\S+) } $line match id]} {
             set in_map 0
-            if {[dict exists $ids $id]} {
-                set skipping 1
-                incr skipped
-            }
+            set name [expr {[dict exists $ids $id] ? [dict get $ids $id] : [string map {\\ ""} $id]}]
+            set in_net [expr {[dict exists $wanted $name] ? 1 : 2}]
+            dict unset wanted $name
         }
-        if {!$skipping} {
+        if {$in_net != 1} {
             puts $output $line
-        } elseif {$line eq "*END"} {
-            set skipping 0
+        }
+        if {$in_net && $line eq "*END"} {
+            set in_net 3
         }
     }
     close $input
     close $output
-    set missing [lmap name [dict keys $skip] {expr {[string match eco_* $name] ? [continue] : $name}}]
-    if {[llength $missing]} {
-        error "eco: [llength $missing] changed nets are not in $source: [lrange $missing 0 4]"
-    }
-    return $skipped
+    return [dict keys $wanted]
 }
 # Clock nets keep their start parasitics: estimates of a clock leaf moved its registers' clock
 # arrival by several picoseconds and showed hold misses on start paths (build cfr_engine_eco9).
@@ -77,44 +59,44 @@ set estimated_nets [lmap name $changed_nets {
     set net [$block findNet $name]
     expr {[$net getSigType] eq "CLOCK" || [string match clknet_* $name] ? [continue] : $name}
 }]
-set skipped [copy_spef_without $start_build/6_final.spef $build/eco_start_kept.spef $estimated_nets]
-puts "eco: [llength $changed_nets] changed nets, $skipped of them left out of the start parasitics"
+set missing [copy_spef_without $start_build/6_final.spef $build/eco_start_kept.spef $estimated_nets]
+set missing [lmap name $missing {expr {[string match eco_* $name] ? [continue] : $name}}]
+if {[llength $missing]} {
+    error "eco: [llength $missing] changed nets are not in the start parasitics: [lrange $missing 0 4]"
+}
+puts "eco: [llength $changed_nets] changed nets, [llength $estimated_nets] of them left out of the start parasitics"
+# The new and changed nets count with no wire here: read_spef drops the resizer's estimates of
+# every net, and with the resizer's estimates of the changed nets read as a second file after
+# the start parasitics, 348 start paths into an SRAM showed hold misses of up to 44.6 ps
+# (build cfr_engine_eco13), so that file is not used. The
+# routed repair (flow/eco_fix.tcl) times the new nets on their extraction: in build
+# cfr_engine_eco12 the counters missed setup at SS by 75.7 ps once routed, against +44.8 ps here.
 estimate_parasitics -placement
 foreach corner $analysis_corners {
     read_spef -corner $corner $build/eco_start_kept.spef
 }
-set worst_setup [sta::worst_slack -max]
-set worst_hold [sta::worst_slack -min]
-puts [format "eco: before the repair, worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
-report_checks -path_delay max -group_path_count 5 -format end > $build/eco_repair_before.rpt
-report_checks -path_delay min -group_path_count 5 -format end >> $build/eco_repair_before.rpt
+lassign [report_worst $build/eco_repair_before.rpt 5 "before the repair"] worst_setup worst_hold
 
-# Repair
-# The margins leave the start paths alone: release 1.0.1 signed off with setup above 40 ps and
-# hold above 9 ps, so only paths through the change fall below them.
-set eco_setup_margin_ps 20
-set eco_hold_margin_ps 8
-foreach inst [$block getInsts] {
-    if {[dict exists $start_names [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
+# Repair, within the margins of flow/eco_common.tcl; what routing then takes from the new paths
+# is repaired on the routed layout (flow/eco_fix.tcl)
+mark_start_cells $start_names 1
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 unset_case_analysis [get_ports $scan_enable_port]
-# Buffer removal and pin swaps would touch start cells; the resizer crashed in buffer removal on
-# a dont_touch buffer (signal 11 in UnbufferMove), so both are skipped.
+# Setup: new cells are resized or given a faster threshold voltage. Buffering and the other
+# moves are skipped: a buffer move tried to disconnect a dont_touch start cell (ODB-0370 in
+# build cfr_engine_eco13), and the resizer crashed in buffer removal on a dont_touch buffer
+# (signal 11 in UnbufferMove).
 if {[sta::worst_slack -max] < $eco_setup_margin_ps} {
-    repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal -skip_pin_swap -verbose
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning \
+        -skip_pin_swap -skip_buffer_removal -skip_size_down -verbose
 }
 # The hold repair only adds buffers, and it must reconnect the pin of a start register, which a
 # dont_touch cell refuses (RSZ-3009), so the marks go before it. The check below still fails the
 # stage if any start cell was resized or moved.
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-}
+mark_start_cells $start_names 0
 if {[sta::worst_slack -min] < $eco_hold_margin_ps} {
     repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
 }

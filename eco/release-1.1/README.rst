@@ -50,7 +50,7 @@ ECO stage
 
 ``flow/eco_cones.py`` reads the patched synthesis and walks back from the D
 input of every new and changed register to register outputs, SRAM outputs and
-ports. Three OpenROAD sessions follow, each from the database that the one
+ports. Five OpenROAD sessions follow, each from the database that the one
 before writes. ``flow/eco_functional.tcl`` works on release 1.0.1's
 ``6_final.odb`` and writes ``eco_edited.odb``:
 
@@ -75,19 +75,22 @@ before writes. ``flow/eco_functional.tcl`` works on release 1.0.1's
 ``flow/eco_repair.tcl`` writes ``eco_repaired.odb``:
 
 7. times the edited layout on release 1.0.1's extracted parasitics for every
-   net that the edits left alone and for the clock nets, and on placement
-   estimates for the other changed nets (the copy of the parasitics fails if a
-   changed net is not found in it);
-8. repairs setup under 20 ps with every start cell marked dont_touch, and hold
-   under 8 ps with buffers (the hold repair must reconnect start registers'
-   pins, which a dont_touch cell refuses); both margins lie below release
-   1.0.1's signed-off slack, so only paths through the change are repaired;
-   the session runs no global route, since the resizer's buffer trees built
-   from an edited block's global routes failed (RSZ-0074);
+   net that the edits left alone and for the clock nets (the copy of the
+   parasitics fails if a changed net is not found in it); the new and changed
+   nets count with no wire, since reading the parasitics drops the resizer's
+   estimates (the routed repair, step 12, times them on their extraction);
+8. repairs setup under 20 ps by resizing new cells, with every start cell
+   marked dont_touch (buffering is skipped: a buffer move tried to disconnect
+   a dont_touch start cell, ODB-0370), and hold under 8 ps with buffers (the
+   hold repair must reconnect start registers' pins, which a dont_touch cell
+   refuses); both margins lie below release 1.0.1's signed-off slack, so only
+   paths through the change are repaired; the session runs no global route,
+   since the resizer's buffer trees built from an edited block's global
+   routes failed (RSZ-0074);
 9. legalizes the new cells with every start cell locked, and stops if any
    start cell moved or was resized.
 
-``flow/eco_route.tcl`` writes ``5_3_eco.odb``:
+``flow/eco_route.tcl`` (round 1) writes ``eco_routed.odb``:
 
 10. routes the changed nets, the repair's nets and the nets whose M1, V1 or
     M2 wires cross a new cell (they ran over fill; the router holds old wires
@@ -95,20 +98,35 @@ before writes. ``flow/eco_functional.tcl`` works on release 1.0.1's
     The global router in incremental mode routes only nets made while that
     mode is open, so each of these nets is made again under its own name, with
     its pins and signal type, and gets guides that reach every pin it now has;
-    the stage fails if any has none. Every pass runs the detailed router's
-    first two iterations alone, in which it routes only nets without wires
-    and holds the rest, and writes the result (its third iteration moves its
-    windows and stopped with DRT-1231). A pass that stops with DRT-1231 (a pin whose access points
-    all lie outside one of the router's windows) adds the nets of that pin's
-    cell and of the cells beside it and the nets that the last iteration's
-    violations name, and a pass that leaves violations routes again every net
-    that they name, around the others (nets that join route on their old
-    guides, since making a net again after the detailed router has read the
-    design crashed it); the stage fails after eight passes. In the
-    development runs these passes did not converge
-    (``runs/2026-12-25-eco-counters``);
-11. fills the rows again and stops on a router violation or a clock pin over
-    55 ps at TT.
+    the stage fails if any has none. The detailed router then runs once, with
+    every iteration: its first iterations route only nets without wires and
+    hold the rest, later ones rip up around the violations. Where it stops
+    with DRT-1231 (a pin whose access points all lie outside one of its
+    windows, seen on a net that was not routed again), the stage writes that
+    pin's net to ``eco_route_extra.txt`` and make runs the stage again from
+    the repaired database, with that net's wires destroyed too (the design
+    cannot be edited once the detailed router has read it: that crashed it);
+    make gives up after six attempts;
+11. fills the rows again, extracts, and stops on a router violation or a
+    clock pin over 55 ps at TT.
+
+``flow/eco_fix.tcl`` writes ``eco_fixed.odb``:
+
+12. times the routed layout on its extraction, removes fill and decap again,
+    and with every start cell marked dont_touch: repairs slew, load and
+    fanout 8% under Liberty's limits (the new registers' scan enable reached
+    667 ps at SS once routed); resizes new cells on setup paths under 20 ps;
+    puts a buffer beside each start driver on a path still under 20 ps whose
+    net gained new loads, and hangs those loads on it (a configuration
+    register that gained a distant read-multiplexer load took a start path
+    from +75.0 to -7.6 ps); repairs hold under 8 ps with buffers; then
+    legalizes the cells it added or changed with every other cell locked,
+    stops if a start cell moved, and lists the nets of those cells.
+
+``flow/eco_route.tcl`` (round 2) writes ``5_3_eco.odb``:
+
+13. routes those nets and the nets whose wires cross the cells of step 12, as
+    in steps 10 and 11 (with ``eco_route2_extra.txt``).
 
 Frozen figures
 --------------
