@@ -187,9 +187,11 @@ foreach entry $dead_cells {
     puts $report [join $entry "\t"]
 }
 close $report
-# The frozen check's exceptions, which the ECO's sign-off configuration includes: fill and
-# decap, and each cell removed here, by name (brackets and escapes match any character)
-set except [list {"FILLER*"} {"DECAP*"}]
+# The frozen check's exceptions, which the ECO's sign-off configuration includes: each cell
+# removed here, by name (brackets and escapes match any character). Fill and decap are not
+# named: sign-off's frozen check does not count them as changes, and an exception that matches
+# no change fails it (build cfr_engine_eco12).
+set except {}
 foreach entry $dead_cells {
     lappend except "\"[string map {[ ? ] ? \\ ?} [lindex $entry 0]]\""
 }

@@ -1,6 +1,6 @@
 # Release 1.1: the drop counters, as a functional ECO on release 1.0.1's final database
-# The ECO stage writes frozen.except into its build folder: fill and decap, and each cell that
-# the patch left dead and the stage removed, by name.
+# The ECO stage writes frozen.except into its build folder: each cell that the patch left dead
+# and the stage removed, by name.
 include = ["signoff/cfr_engine.limits.toml", "build/cfr_engine_eco/frozen_removed.toml"]
 design = "build/cfr_engine_eco/src/design.json"
 
@@ -17,8 +17,7 @@ gds = "$build/6_final.gds"
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = """fill and decap are removed so that the new cells have free sites, and put back after routing;\
- the cells that the patch left dead are removed, one by one as the ECO stage lists them"""
+reason = """the cells that the patch left dead are removed, one by one as the ECO stage lists them"""
 
 # Frozen figures, derived from the patch's own synthesis (eco/release-1.1/README.rst)
 [[goal]]
