@@ -324,7 +324,10 @@ proc route_changed {nets new_cells report} {
     global build
     set block [ord::get_db_block]
     set routed [lsort -unique [lmap net $nets {expr {[signal_net $net] ? $net : [continue]}}]]
-    set over [lmap net [nets_over_cells $new_cells] {expr {[signal_net $net] && $net ni $routed ? $net : [continue]}}]
+    set over {}
+    if {![info exists ::env(ECO_OVER_CELLS)] || $::env(ECO_OVER_CELLS)} {
+        set over [lmap net [nets_over_cells $new_cells] {expr {[signal_net $net] && $net ni $routed ? $net : [continue]}}]
+    }
     puts "eco: [llength $over] more nets have wires over the new cells"
     set routed [concat $routed $over]
     # Nets that an earlier attempt of this stage found at a pin without access point
@@ -377,6 +380,43 @@ proc extract_routed {spef} {
     foreach corner $analysis_corners {
         read_spef -corner $corner $spef
     }
+}
+
+# Copy a parasitics file without the named nets
+# Each named net that the edits did not create must be found in the file, so that a difference
+# in how names are written cannot leave its old parasitics in place. The file escapes dots and
+# dollars as well as brackets, so names compare without escapes. Returns the names not found.
+proc copy_spef_without {source target names} {
+    set wanted [dict create]
+    foreach name $names {
+        dict set wanted [string map {\\ ""} $name] 1
+    }
+    set ids [dict create]
+    set in_map 0
+    set in_net 0
+    set input [open $source]
+    set output [open $target w]
+    while {[gets $input line] >= 0} {
+        if {$line eq "*NAME_MAP"} {
+            set in_map 1
+        } elseif {$in_map && [regexp {^(\*\d+) (\S+)$} $line match id name]} {
+            dict set ids $id [string map {\\ ""} $name]
+        } elseif {[regexp {^\*D_NET (\S+) } $line match id]} {
+            set in_map 0
+            set name [expr {[dict exists $ids $id] ? [dict get $ids $id] : [string map {\\ ""} $id]}]
+            set in_net [expr {[dict exists $wanted $name] ? 1 : 2}]
+            dict unset wanted $name
+        }
+        if {$in_net != 1} {
+            puts $output $line
+        }
+        if {$in_net && $line eq "*END"} {
+            set in_net 3
+        }
+    }
+    close $input
+    close $output
+    return [dict keys $wanted]
 }
 
 # Write and read lists of names, one a line

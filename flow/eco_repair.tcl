@@ -15,42 +15,6 @@ lassign [split_cells [read_names $build/eco_added_cells.txt]] added start_names
 set start_cells [note_placement $start_names]
 set changed_nets [read_names $build/eco_changed_nets.txt]
 
-# Copy a parasitics file without the named nets
-# Each named net that the edits did not create must be found in the file, so that a difference
-# in how names are written cannot leave its old parasitics in place. The file escapes dots and
-# dollars as well as brackets, so names compare without escapes. Returns the names not found.
-proc copy_spef_without {source target names} {
-    set wanted [dict create]
-    foreach name $names {
-        dict set wanted [string map {\\ ""} $name] 1
-    }
-    set ids [dict create]
-    set in_map 0
-    set in_net 0
-    set input [open $source]
-    set output [open $target w]
-    while {[gets $input line] >= 0} {
-        if {$line eq "*NAME_MAP"} {
-            set in_map 1
-        } elseif {$in_map && [regexp {^(\*\d+) (\S+)$} $line match id name]} {
-            dict set ids $id [string map {\\ ""} $name]
-        } elseif {[regexp {^\*D_NET (\S+) } $line match id]} {
-            set in_map 0
-            set name [expr {[dict exists $ids $id] ? [dict get $ids $id] : [string map {\\ ""} $id]}]
-            set in_net [expr {[dict exists $wanted $name] ? 1 : 2}]
-            dict unset wanted $name
-        }
-        if {$in_net != 1} {
-            puts $output $line
-        }
-        if {$in_net && $line eq "*END"} {
-            set in_net 3
-        }
-    }
-    close $input
-    close $output
-    return [dict keys $wanted]
-}
 # Clock nets keep their start parasitics: estimates of a clock leaf moved its registers' clock
 # arrival by several picoseconds and showed hold misses on start paths (build cfr_engine_eco9).
 # The new registers' clock pins are missing from those parasitics, so their clock wires count

@@ -49,9 +49,22 @@ ECO stage
 ---------
 
 ``flow/eco_cones.py`` reads the patched synthesis and walks back from the D
-input of every new and changed register to register outputs, SRAM outputs and
-ports. Five OpenROAD sessions follow, each from the database that the one
-before writes. ``flow/eco_functional.tcl`` works on release 1.0.1's
+input of every new and changed register to register outputs, SRAM outputs,
+ports, and nets that release 1.0.1's netlist already computes. A net counts as
+computed when its structural signature matches one of the start netlist's:
+the cell function and output pin, over the signatures of the inputs (sorted
+where the inputs are interchangeable), with buffers and inverter pairs passed
+through, down to the same registers, SRAM pins, ports and constants. The cone
+stops there and the new cells take that start net (a start net driven by a
+cell other than a buffer where there is one). A start net that would take
+more than four new loads drives each of the patched nets that it stands for
+through a new buffer, since its driver is sized for its own loads (in a
+development run, address-decode inverters that took 20 to 33 new loads broke
+the slew limit on 338 pins). Sign-off's equivalence check proves the result
+against the patched synthesis.
+
+Five OpenROAD sessions follow, each from the database that the one before
+writes. ``flow/eco_functional.tcl`` works on release 1.0.1's
 ``6_final.odb`` and writes ``eco_edited.odb``:
 
 1. removes every fill and decap cell, since the final database has no free site;
@@ -113,13 +126,20 @@ before writes. ``flow/eco_functional.tcl`` works on release 1.0.1's
 ``flow/eco_fix.tcl`` writes ``eco_fixed.odb``:
 
 12. times the routed layout on its extraction, removes fill and decap again,
-    and with every start cell marked dont_touch: repairs slew, load and
-    fanout 8% under Liberty's limits (the new registers' scan enable reached
-    667 ps at SS once routed); resizes new cells on setup paths under 20 ps;
+    and with every start cell marked dont_touch: resizes new cells on setup
+    paths under 20 ps (the incremental global route is open around it, since a
+    swap of a cell's master crashed the global router's callback without it);
     puts a buffer beside each start driver on a path still under 20 ps whose
     net gained new loads, and hangs those loads on it (a configuration
     register that gained a distant read-multiplexer load took a start path
-    from +75.0 to -7.6 ps); repairs hold under 8 ps with buffers; then
+    from +75.0 to -7.6 ps); splits every net over a slew or load limit (8%
+    under Liberty's) with buffers, up to 16 loads on one buffer beside the
+    driver and more in groups of up to 16 on buffers at the groups' centres,
+    taking a start driver's new loads if it has any, else all its loads (the
+    resizer cannot buffer a net with dont_touch loads, RSZ-3006, and its trees
+    from an edited block's global routes failed, RSZ-0074; the new registers'
+    scan enable reached 667 ps at SS once routed); reads the extraction again
+    without the split nets; repairs hold under 8 ps with buffers; then
     legalizes the cells it added or changed with every other cell locked,
     stops if a start cell moved, and lists the nets of those cells.
 
