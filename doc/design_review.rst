@@ -433,19 +433,21 @@ database (``eco/release-1.1``). The change's design review gave E1 to E7.
        so new cells have nowhere to go, and removing fill or moving a
        resized cell fails a frozen placement check.
      - serious
-     - The ECO stage removes every fill and decap cell (all named
-       ``FILLER_N_*``), legalizes the new cells with every start cell locked
-       and stops if a start cell moved, repairs with new cells alone (setup
-       repair with start cells dont_touch; hold repair adds buffers only) and
-       stops if a start cell moved or changed its master, and fills again
-       after routing. The frozen check keeps ports, pins, pin order, outline
-       and placement; its exceptions are the fill pattern and the dead cells,
-       by name, which the edit stage writes.
+     - The ECO stage removes every fill and decap cell, legalizes the new
+       cells with every start cell locked and stops if a start cell moved,
+       repairs with new cells alone (resizing only new cells, with start cells
+       dont_touch; buffers only for hold, for a start driver's new loads and
+       for a net over a slew or load limit) and stops if a start cell moved or
+       changed its master, and fills again after each route. The frozen check
+       keeps ports, pins, pin order, outline and placement; its exceptions
+       are the dead cells, by name, which the edit stage writes.
      - sign-off frozen, goal ``cells_moved`` at most 0
-     - open: the stage checks after each legalization that no start cell moved
-       (none did in the runs of ``2026-12-25-eco-counters``, build
-       ``cfr_engine_eco9`` included, whose repair added three hold buffers);
-       sign-off's frozen check has not run, since no ECO run has finished
+     - passes in the development sign-off of build ``cfr_engine_eco19``
+       (``2026-12-26-eco-routed-repair``): frozen 6 of 6, cells_moved 0,
+       cells_added 842 of 1,100, cells_removed 424 of 700; not yet from
+       ``make signoff``. The exceptions no longer name fill and decap, which
+       sign-off does not count as changes (an unused exception failed it in
+       build ``cfr_engine_eco12``)
    * - E2
      - A new flop on a leaf under an error-unit stage gate would miss the
        drops of the cycle after a peak; a shared leaf with many more pins
@@ -457,9 +459,10 @@ database (``eco/release-1.1``). The change's design review gave E1 to E7.
        stage stops when a clock pin is over 55 ps at TT after its last route.
      - ``drops`` in ``test=reset_cfr,reset_ring,reset_sweep,drops``, run in
        gate simulation on the ECO's netlist; sign-off clocks
-     - open: ``drops`` passes on the patched RTL (12 of 12 bench runs); gate
-       simulation on the ECO's netlist and the clocks check wait for a
-       finished ECO run
+     - passes in the development sign-off of build ``cfr_engine_eco19``:
+       gate simulation 24 of 24 on the ECO's netlist, clocks 16 of 16,
+       clock-pin slew 47.0 ps at TT after the last route; not yet from
+       ``make signoff``
    * - E3
      - ``scripts/stage_balance.tcl`` fails on a register of a staged unit that
        no stage names.
@@ -469,8 +472,12 @@ database (``eco/release-1.1``). The change's design review gave E1 to E7.
        unit. ``make signoff`` runs the patched tree's stage-balance script on
        the ECO's final database.
      - ``stage_balance`` of ``make eco-signoff``
-     - open: the patched stage list holds every new register; the spread on
-       the ECO's routed database is not measured yet
+     - passes on the development build ``cfr_engine_eco19``: spread 128.2 ps
+       over 22 logic stages (38.8 to 167.0 ps); not yet from ``make
+       signoff``. It failed on build ``cfr_engine_eco18`` (146.9 ps): a start
+       path of ``pulse_product`` fell from +84.3 to +19.4 ps when a net that
+       only crossed a new cell was made again and came back on low layers;
+       such nets now keep their old guides (``2026-12-26-eco-routed-repair``)
    * - E4
      - A count lost to a ring reset or a dropped read.
      - moderate
@@ -481,8 +488,8 @@ database (``eco/release-1.1``). The change's design review gave E1 to E7.
        ring reset released at each of 15 cycles around a counter READ, a READ
        dropped behind a pending one, a READ refused during ``rst_cfr_n``, each
        followed by exact reads
-     - passes on the patched RTL (bench); gate simulation waits for a
-       finished ECO run
+     - passes on the patched RTL (bench) and in sign-off's gate simulation
+       of the development builds ``cfr_engine_eco18`` and ``eco19`` (24 of 24)
    * - E5
      - Wrap from 0xFFFFFFFF to 0.
      - moderate
@@ -507,19 +514,18 @@ database (``eco/release-1.1``). The change's design review gave E1 to E7.
      - The timing ECO of release 1.0.1 drops every signal wire in its first
        round, which for a late change would route the whole block again.
      - serious
-     - The ECO stage routes only the changed nets and the nets whose wires
-       cross a new cell, and then the other nets of any violation that the
-       router leaves and of any pin that loses its access point, in at most
-       eight passes, and fails if violations remain.
+     - The ECO stage routes only the changed nets, the nets whose wires cross
+       a new cell and the net of any pin on which the router stops with
+       DRT-1231 (the stage then starts again from its input), times the
+       routed layout and repairs it with new cells, and routes the nets of
+       those cells. The cones reuse nets that release 1.0.1 already computes,
+       and the nets that only cross a new cell keep their old guides.
      - frozen figure ``nets_rerouted`` (at most 2,700, derived from the
        patch's synthesis); ``scripts/hold_margin`` on the ECO's final
        database
-     - fails: routing the changed nets alone is not clean
-       (``2026-12-25-eco-counters``). The first rounds left 716 violations;
-       with guides for the new nets (build ``cfr_engine_eco9``), the nets that
-       cross new cells routed too (2,338) and passes of the router's first two
-       iterations, 192 to 381 violations remain, and the router's third
-       iteration stops with DRT-1231; the stage no longer falls back to a full
-       reroute, so it fails there. Making every net again and routing all of
-       them (``cfr_engine_eco10``) was clean but broke the clocks (108.2 ps at
-       TT). ``scripts/hold_margin`` has not run on an ECO database
+     - open: on the development build ``cfr_engine_eco19``
+       ``scripts/hold_margin`` passes (+8.4 ps at FF) and sign-off reads
+       nets_rerouted 2,681 (bound 2,700);
+       build ``cfr_engine_eco18`` gave nets_rerouted 2,694 in sign-off and
+       +5.9 ps in ``hold_margin`` (``2026-12-26-eco-routed-repair``); not
+       yet from ``make signoff``

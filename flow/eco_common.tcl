@@ -295,11 +295,19 @@ proc nets_over_cells {cells} {
     return $found
 }
 
-# Route nets globally afresh, each made again, and return them
-proc route_globally {nets report} {
+# Route nets globally afresh, each made again, and return them with the kept nets
+# The kept nets lose only their wires: their pins have not changed, so their old guides still
+# reach every pin, and the detailed router routes them there. Made again, a net that only
+# crossed a new cell could come back on low layers: the output of _77684_ (gen_slice[0]), on
+# M6 in release 1.0.1, came back on M2 to M4 over 50 um more and took a start path from +84.3
+# to +19.4 ps (build cfr_engine_eco18).
+proc route_globally {nets kept report} {
     global build
     global min_routing_layer max_routing_layer routing_adjustment
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+    # A kept net without old guides is made again like the others.
+    set nets [concat $nets [lmap net $kept {expr {[llength [$net getGuides]] ? [continue] : $net}}]]
+    set kept [lmap net $kept {expr {[llength [$net getGuides]] ? $net : [continue]}}]
     global_route -start_incremental
     set nets [lmap net $nets {
         if {[llength [$net getBTerms]]} {
@@ -310,6 +318,9 @@ proc route_globally {nets report} {
         }
     }]
     global_route -end_incremental -congestion_report_file $build/${report}_congestion.rpt
+    drop_wires $kept
+    puts "eco: [llength $nets] nets routed globally again, [llength $kept] on their old guides"
+    set nets [concat $nets $kept]
     # A net of fewer than two pins has nothing to route.
     set missing [lmap net $nets {
         expr {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 ? [continue] : [$net getName]}
@@ -325,11 +336,13 @@ proc route_changed {nets new_cells report} {
     set block [ord::get_db_block]
     set routed [lsort -unique [lmap net $nets {expr {[signal_net $net] ? $net : [continue]}}]]
     set over {}
+    # ECO_OVER_CELLS=0 leaves the nets that cross new cells to the router, for a diagnostic run
+    # (build cfr_engine_eco16 stopped with DRT-1231 on another pin at each attempt).
     if {![info exists ::env(ECO_OVER_CELLS)] || $::env(ECO_OVER_CELLS)} {
         set over [lmap net [nets_over_cells $new_cells] {expr {[signal_net $net] && $net ni $routed ? $net : [continue]}}]
     }
     puts "eco: [llength $over] more nets have wires over the new cells"
-    set routed [concat $routed $over]
+    set kept $over
     # Nets that an earlier attempt of this stage found at a pin without access point
     set extra_file $build/${report}_extra.txt
     set extra {}
@@ -338,15 +351,16 @@ proc route_changed {nets new_cells report} {
             set net [$block findNet $name]
             expr {$net eq "NULL" ? [error "eco: no net $name"] : $net}
         }]
-        set extra [lmap net $extra {expr {$net ni $routed ? $net : [continue]}}]
+        set extra [lmap net $extra {expr {$net ni $routed && $net ni $kept ? $net : [continue]}}]
         puts "eco: [llength $extra] more nets from earlier attempts' pins without access point"
-        set routed [concat $routed $extra]
+        set kept [concat $kept $extra]
     }
     # ECO_ROUTE_ALL=1 routes every signal net, for a diagnostic run.
     if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
         set routed [lmap net [$block getNets] {expr {[signal_net $net] ? $net : [continue]}}]
+        set kept {}
     }
-    set routed [route_globally $routed $report]
+    set routed [route_globally $routed $kept $report]
     drop_wires $routed
     puts "eco: routing [llength $routed] nets"
     # One run of the detailed router, every iteration. Its first iterations route only nets

@@ -188,3 +188,33 @@ is 5:1 at 54% starting utilization. Each run's record is in its folder.
      - 0 router violations
      - not read
      - 322.65 x 64.53
+   * - ``2026-12-26-eco-routed-repair`` (``cfr_engine_eco12``)
+     - 24d9c5d, stages started by hand (the fill exceptions as in c7443a2 for the frozen check)
+     - sign-off of the development build: frozen (fill exceptions, then passed) and goals (nets_rerouted 2,841 of 2,700) failed; stage balance 152.9 ps
+     - +13.7
+     - 0
+     - +8.1 FF
+     - not read
+     - 0 router violations, drc passed
+     - 7,982.9
+     - 322.65 x 64.53
+   * - ``2026-12-26-eco-routed-repair`` (``cfr_engine_eco18``)
+     - a833902, stages started by hand
+     - sign-off of the development build: 29 passed, record failed (no ``--record``); nets_rerouted 2,694 of 2,700; ``hold_margin`` (+5.9 ps) and ``stage_balance`` (146.9 ps) failed
+     - +19.4
+     - 0
+     - +5.9 FF
+     - not read
+     - 0 router violations, drc passed
+     - 7,985.0
+     - 322.65 x 64.53
+   * - ``2026-12-26-eco-routed-repair`` (``cfr_engine_eco19``)
+     - the landing commit's route and routed-repair stages on build ``cfr_engine_eco18``'s repaired database, started by hand
+     - sign-off of the development build: 29 passed, record failed (no ``--record``); nets_rerouted 2,681 of 2,700; every project script passes (stage balance 128.2 ps, ``hold_margin`` +8.4 ps)
+     - +28.3
+     - 0
+     - +8.4 FF
+     - not read
+     - 0 router violations
+     - 7,984.2
+     - 322.65 x 64.53

@@ -109,9 +109,12 @@ writes. ``flow/eco_functional.tcl`` works on release 1.0.1's
     M2 wires cross a new cell (they ran over fill; the router holds old wires
     in its first iterations and could not move them off the new cells later).
     The global router in incremental mode routes only nets made while that
-    mode is open, so each of these nets is made again under its own name, with
-    its pins and signal type, and gets guides that reach every pin it now has;
-    the stage fails if any has none. The detailed router then runs once, with
+    mode is open, so each changed net is made again under its own name, with
+    its pins, signal type and non-default rule, and gets guides that reach
+    every pin it now has; a net that only crosses a new cell keeps its pins
+    and its old guides and loses only its wires (made again, such a net came
+    back on low layers with a long detour and slowed a start path by 65 ps);
+    the stage fails if a net has no guides. The detailed router then runs once, with
     every iteration: its first iterations route only nets without wires and
     hold the rest, later ones rip up around the violations. Where it stops
     with DRT-1231 (a pin whose access points all lie outside one of its

@@ -66,37 +66,44 @@ list), which `scripts/eco_tree` applies to a copy of the sources in
 `build/cfr_engine_eco/src`. The model and bench changes were written from the
 interface specification, not by the author of the RTL change.
 
-The ECO stage (`flow/eco_cones.py`, then three OpenROAD sessions:
-`flow/eco_functional.tcl`, `flow/eco_repair.tcl`, `flow/eco_route.tcl`; steps
-in `eco/release-1.1/README.rst`) synthesizes the patched RTL with the
-release's settings, copies the cones of the 67 new and 32 changed registers
-into release 1.0.1's final database, removes the cells left dead, places the
-new cells with every start cell locked, hangs the new flops on ungated
+The ECO stage (`flow/eco_cones.py`, then five OpenROAD sessions:
+`flow/eco_functional.tcl`, `flow/eco_repair.tcl`, `flow/eco_route.tcl`,
+`flow/eco_fix.tcl` and `flow/eco_route.tcl` again; steps in
+`eco/release-1.1/README.rst`) synthesizes the patched RTL with the release's
+settings, copies the cones of the 67 new and 32 changed registers into
+release 1.0.1's final database, stopping at nets that release 1.0.1 already
+computes (found by structural signature), removes the cells left dead, places
+the new cells with every start cell locked, hangs the new flops on ungated
 `clk_cfr` leaves and stitches them into the scan chains; repairs with new
 cells alone on release 1.0.1's parasitics for every unchanged net; routes the
-changed nets and the nets that cross new cells; and fills again. `signoff/cfr_engine_eco.toml` is its sign-off
+changed nets and the nets that cross new cells (the route stage starts again
+with the net of any pin on which the router stops with DRT-1231); repairs the
+routed layout on its extraction with new cells alone; routes the nets of
+those cells; and fills again. `signoff/cfr_engine_eco.toml` is its sign-off
 configuration, with a `[frozen]` table and bounds on the frozen figures
 derived from the patch's synthesis. `make signoff` now builds and judges
 both releases.
 
 Where release 1.1 stands (figures from the development runs of
-`runs/2026-12-25-eco-counters` with the ECO scripts as committed in the
-landing commit's history, on a copy of the release 1.0.1 database of run
-`2026-12-25-release-1.0.1`, none of them from `make signoff`; the route
-stage's report line for the edit counts was mended after the last run):
+`runs/2026-12-26-eco-routed-repair`, each stage started by hand on a copy of
+the release 1.0.1 database of run `2026-12-25-release-1.0.1`; build
+`cfr_engine_eco19` ran the ECO scripts of the landing commit from its repair
+stage on, on the edits of commit a833902, which it keeps; none of these
+figures comes from `make signoff`, and no release run of 1.1 has been made):
 
 | Item | State |
 |---|---|
 | Specification, interface, model | done; the model checks the wrap (review case E5) |
 | Bench on the patched RTL | 12 of 12 runs pass, with the new cases `drops` (E2) and `drops_reset` (E4); coverage 100.0% lines, 99.8% branches; mutants 27 of 30 (90%) and 19 of 20 in control logic (95%), which passes the bars |
 | Mutant survivor in the new logic | `u_busy_count.nibble_full[5]` stuck at 0 shows only past 2^24 events, which no bench run reaches; not answered by a test |
-| Patched synthesis and cones | 811 cone cells, 67 new registers, 32 changed registers (`u_regs.cfr_rdata`); 472 dead cells removed |
+| Patched synthesis and cones | 705 cone cells copied and 34 start nets reused (48 patched nets of them through a new buffer), 67 new registers, 32 changed registers (`u_regs.cfr_rdata`); 424 dead cells removed |
 | Placement | no start cell moves |
-| Repair | solved in its own session without global routes (build `cfr_engine_eco9`): setup +44.8 ps and hold -6.4 ps on release 1.0.1's parasitics and placement estimates; three hold buffers, +6.3 ps by the resizer's estimate; no setup repair was needed, so the buffering moves that stopped earlier runs with RSZ-0074 were not exercised |
-| Routing | not solved: with guides for the new nets and the 754 nets that cross new cells (2,338 nets), 192 to 381 router violations remain and the router's third iteration stops with DRT-1231; the stage fails there. Making every net again and routing them all was clean but broke the clocks (108.2 ps at TT, setup -222.4 ps) |
-| Sign-off of release 1.1 | not run: no ECO run has finished; `make signoff` fails in the ECO's route stage |
-| `nets_rerouted` (E7) | not measured; the route stage would route 2,338 nets or more, against the bound of 2,700 |
-| Release run from a fresh clone | not run (three clones were started and stopped when the route stage changed) |
+| Routing (build `cfr_engine_eco19`) | clean in both routes (2,195 nets after one DRT-1231 restart, then 73); the nets that only cross new cells keep their old guides |
+| Timing of that build (route stage's own report) | setup +28.3 ps at SS, hold +8.4 ps at FF, clock-pin slew 47.0 ps at TT, no pin over a slew or load limit |
+| Project scripts on that build | all eight pass: `hold_margin` +8.4 ps at FF, `stage_balance` spread 128.2 ps (limit 136), `sram_margin` +171.5/+18.4 ps (estimate) |
+| Sign-off of that build | 29 passed, record failed (a development run without `--record`): setup +28.3 ps at SS, hold +8.4 ps at FF, clock-pin slew 47.0 ps at TT, cells_added 842 of 1,100, cells_removed 424 of 700, cells_moved 0, nets_rerouted 2,681 of 2,700, IR drop 2.14% and power 39.0 mW (estimates) |
+| Earlier build `cfr_engine_eco18` | sign-off 29 passed, record failed (no `--record`), nets_rerouted 2,694 of 2,700; `hold_margin` (+5.9 ps) and `stage_balance` (146.9 ps) failed: nets made again came back on low layers |
+| Release run from a fresh clone | not run |
 
 CI runs release 1.1's design and bench checks on the patched tree.
 
@@ -113,13 +120,10 @@ to the output registers is judged.
 Open:
 
 * Release 1.1 (the drop counters, with the change's review cases E1 to
-  E7): the ECO's route stage does not route the changed nets clean, so no ECO
-  run has finished; see "Release 1.1" above. The copied read-data cone
-  replaces the whole read multiplexer, so 580 nets of SRAM and register
-  outputs gain loads and are routed again, besides the cone's own 878 nets,
-  which carry most of the violations left (cut spacing on V5 along their
-  long runs); reusing the old multiplexer's unchanged stages would shrink
-  the change.
+  E7): the ECO routes clean and its development build `cfr_engine_eco19`
+  passes every project script (see "Release 1.1" above), but no release run
+  has been made, so nothing of release 1.1 is signed off. `nets_rerouted` is
+  2,681 there, 19 under its bound of 2,700.
 * Review case D2: cycles 19 and 26 are spare copy stages. Removing them needs
   a longer error path, so that the error crosses the strip into each generator
   at cycle 19, and a recut of the error unit. Not made.
@@ -201,8 +205,8 @@ floorplan, power grid and placement, and holds the placed database to the
 floorplan targets, the stage balance and, with `signoff run --early`, to its
 constraints. It also lays out release 1.1's patched tree and runs the sign-off
 tool's design and bench checks on it (`make ci-eco-bench`). On a clean clone
-of commit ac1c5be with an empty home directory it passed in 955 s
-(15.9 min), beside an ECO routing run (881 s on commit deed6ca, also beside
+of commit a833902 with an empty home directory it passed in 779 s
+(13.0 min), beside an ECO routing run (955 s on commit ac1c5be, also beside
 one).
 
 Other targets:
