@@ -305,6 +305,10 @@ Before and after, against release 1.0.1 (run ``2026-12-25-release-1.0.1``):
      - 57,563
      - 57,981
 
+The hand-off views of this build were written and read back as ``make
+views`` does; ``check_views`` failed only on the stage table, which a run
+started by hand writes without its commit and run, and ``ring_hold`` passed.
+
 This build is not release 1.1: it was made by hand from the repair stage on,
 with the edits of commit a833902, and it has no ``--record`` run. A release
 run of 1.1 from a fresh clone has not been made.
