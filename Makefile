@@ -221,8 +221,10 @@ $(BUILD)/6_final.png: $(BUILD)/final_image.inputs
 RELEASE ?= 1.1
 views: $(if $(filter 1.0.1,$(RELEASE)),$(BUILD),$(ECO_BUILD))/views/$(DESIGN).lef
 
-# The final stage writes its database and parasitics with the GDS.
-$(BUILD)/6_final.odb $(BUILD)/6_final.spef: $(BUILD)/6_final.gds ;
+# The final stage writes its database, parasitics and netlist with the GDS, and the scan stage
+# writes the chain list, which the ECO of release 1.1 reads.
+$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v: $(BUILD)/6_final.gds ;
+$(BUILD)/scan_chains.tsv: $(BUILD)/3_scan.odb ;
 
 # Rules of one release's views: its build folder, and the stage-balance script of its tree
 # The stage table is timed when make signoff has not written it yet, and kept when the spread
