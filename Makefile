@@ -106,10 +106,18 @@ FORCE:
 # Continuous integration
 # The sign-off tool's function checks and the flow through placement are independent, so
 # `make -j 2 ci` runs them side by side: the tool with 4 cores, OpenROAD with 8.
-.PHONY: ci ci-function ci-model ci-cases ci-stage-balance ci-check-vt ci-eco-bench
+.PHONY: ci ci-function ci-model ci-cases ci-stage-balance ci-check-vt ci-eco-bench ci-make-plan
 
-ci: ci-model ci-cases lint four-state ci-function ci-flow early ci-stage-balance ci-check-vt ci-eco-bench
+ci: ci-model ci-cases lint four-state ci-function ci-flow early ci-stage-balance ci-check-vt ci-eco-bench ci-make-plan
 	@echo "ci: all checks passed"
+
+# The plans of make signoff and make views on this checkout
+# make -n fails where a stage reads a file that no rule makes, which a build otherwise shows only
+# when it reaches that stage (make signoff once stopped the ECO so, with release 1.0.1 built).
+ci-make-plan:
+	$(MAKE) --no-print-directory -n signoff views > /dev/null
+	$(MAKE) --no-print-directory -n views RELEASE=1.0.1 > /dev/null
+	@echo "ci-make-plan: the plans of make signoff and make views have a rule for every file"
 
 # The bench of release 1.1 on its patched RTL
 # The ECO configuration includes the frozen check's exceptions, which the ECO stage writes; the

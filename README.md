@@ -204,7 +204,9 @@ design, bench, coverage and mutants), takes the design through synthesis,
 floorplan, power grid and placement, and holds the placed database to the
 floorplan targets, the stage balance and, with `signoff run --early`, to its
 constraints. It also lays out release 1.1's patched tree and runs the sign-off
-tool's design and bench checks on it (`make ci-eco-bench`). On a clean clone
+tool's design and bench checks on it (`make ci-eco-bench`), and checks with
+`make -n` that the plans of `make signoff` and `make views` have a rule for
+every file they read (`make ci-make-plan`). On a clean clone
 of commit a833902 with an empty home directory it passed in 779 s
 (13.0 min), beside an ECO routing run (955 s on commit ac1c5be, also beside
 one).
