@@ -363,10 +363,12 @@ $(ECO_BUILD)/eco_repaired.odb: $(ECO_BUILD)/repair.inputs
 	@grep '^eco:' $(ECO_LOGS)/eco-repair.log
 
 # A route stage starts again from its input database, up to six times, while the detailed router
-# stops with DRT-1231 and the stage writes the pin's net to route it too (flow/eco_common.tcl).
+# stops with DRT-1231 and the stage writes the pin's net to route it too (flow/eco_common.tcl), or
+# ends with a wire too close to a cell or macro and the stage writes a blockage over the spot
+# (flow/eco_route.tcl).
 # $(1) is the round, $(2) the stage's name, $(3) the prefix of its router files.
 define eco_route
-	@rm -f $(ECO_BUILD)/$(3)_extra.txt
+	@rm -f $(ECO_BUILD)/$(3)_extra.txt $(ECO_BUILD)/$(3)_blocks.txt
 	@mkdir -p $(ECO_LOGS); \
 	for attempt in 1 2 3 4 5 6; do \
 		log=$(ECO_LOGS)/$(2)-$$attempt.log; \

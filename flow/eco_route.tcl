@@ -32,8 +32,67 @@ set new_cells {}
 foreach list $cell_lists {
     lappend new_cells {*}[lmap name [read_names $build/$list] {find_instance $name}]
 }
+# Routing blockages from earlier attempts
+# Where an earlier attempt of this stage ended with a wire too close to a cell or macro, a
+# blockage on that layer keeps the router out of the spot in this attempt (build
+# cfr_engine_eco of run 2026-12-26-eco-make: a new net ran along an SRAM's edge on M2 and
+# one spacing violation stayed through every iteration). The blockages are removed before the
+# database is written; the router has kept every wire clear of them.
+set blocks_file $build/${prefix}_blocks.txt
+set blockages {}
+if {[file exists $blocks_file]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set tech [ord::get_db_tech]
+    foreach line [read_names $blocks_file] {
+        lassign $line layer_name x0 y0 x1 y1
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "eco: no layer $layer_name in $blocks_file"
+        }
+        lappend blockages [odb::dbObstruction_create $block $layer \
+            [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    }
+    puts "eco: [llength $blockages] routing blockages from earlier attempts"
+}
+
 set nets_routed [route_changed $nets $new_cells $prefix]
 set violations [router_violations $build/${prefix}_drc.rpt]
+
+# A violation between a wire and a cell or macro that the router could not clear
+# The stage writes a blockage over it, 0.1 um wider on each side, on its layer, and starts again
+# from its input (the make rule allows six attempts). Any other violation stops the stage.
+if {$violations && [info exists ::env(ECO_LOG)]} {
+    set file [open $build/${prefix}_drc.rpt]
+    set text [read $file]
+    close $file
+    set more {}
+    set other 0
+    foreach item [lrange [regexp -all -inline -indices -line {^\s*violation type:} $text] 0 end] {
+        set start [lindex $item 0]
+        set next [string first "violation type:" $text [expr {$start + 16}]]
+        set entry [string range $text $start [expr {$next < 0 ? "end" : $next - 1}]]
+        if {![regexp {srcs:([^\n]*)} $entry match sources]
+            || ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                $entry match x0 y0 x1 y1 layer_name]} {
+            error "eco: unread violation in $build/${prefix}_drc.rpt: $entry"
+        }
+        if {[string match "*inst:*" $sources] && [string match "*net:*" $sources]} {
+            lappend more [format "%s %.4f %.4f %.4f %.4f" $layer_name \
+                [expr {$x0 - 0.1}] [expr {$y0 - 0.1}] [expr {$x1 + 0.1}] [expr {$y1 + 0.1}]]
+        } else {
+            incr other
+        }
+    }
+    if {!$other && [llength $more]} {
+        set previous [expr {[file exists $blocks_file] ? [read_names $blocks_file] : {}}]
+        write_names $blocks_file [concat $previous $more]
+        puts "eco: restart with [llength $more] more routing blockages: $more"
+        error "eco: restart"
+    }
+}
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
 
 # Fill the rows again
 filler_placement $filler_cells
