@@ -33,11 +33,9 @@ foreach list $cell_lists {
     lappend new_cells {*}[lmap name [read_names $build/$list] {find_instance $name}]
 }
 # Routing blockages from earlier attempts
-# Where an earlier attempt of this stage ended with a wire too close to a cell or macro, a
-# blockage on that layer keeps the router out of the spot in this attempt (build
-# cfr_engine_eco of run 2026-12-26-eco-make: a new net ran along an SRAM's edge on M2 and
-# one spacing violation stayed through every iteration). The blockages are removed before the
-# database is written; the router has kept every wire clear of them.
+# Where an earlier attempt of this stage ended with a wire too close to a macro's edge, a
+# blockage along that edge keeps the router's vias off it in this attempt (below). The blockages
+# are removed before the database is written; the router has kept every wire clear of them.
 set blocks_file $build/${prefix}_blocks.txt
 set blockages {}
 if {[file exists $blocks_file]} {
@@ -58,16 +56,21 @@ if {[file exists $blocks_file]} {
 set nets_routed [route_changed $nets $new_cells $prefix]
 set violations [router_violations $build/${prefix}_drc.rpt]
 
-# A violation between a wire and a cell or macro that the router could not clear
-# The stage writes a blockage over it, 0.1 um wider on each side, on its layer, and starts again
-# from its input (the make rule allows six attempts). Any other violation stops the stage.
+# A violation between a wire and a macro that the router could not clear
+# The router leaves a via's enclosure too close to a macro's edge (build cfr_engine_eco of run
+# 2026-12-26-eco-make: M2 beside the east edge of u_tracker.u_map.macro_256x64, 15 nm off it).
+# A blockage over the spot alone moved the violation 0.17 um along the edge in the next attempt,
+# so the stage writes a blockage along the macro's whole edge on that layer, from 0.05 um inside
+# the macro out to the far side of the violation, and starts again from its input (the make rule
+# allows six attempts). Any other violation stops the stage.
 if {$violations && [info exists ::env(ECO_LOG)]} {
+    set dbu [$block getDbUnitsPerMicron]
     set file [open $build/${prefix}_drc.rpt]
     set text [read $file]
     close $file
     set more {}
     set other 0
-    foreach item [lrange [regexp -all -inline -indices -line {^\s*violation type:} $text] 0 end] {
+    foreach item [regexp -all -inline -indices -line {^\s*violation type:} $text] {
         set start [lindex $item 0]
         set next [string first "violation type:" $text [expr {$start + 16}]]
         set entry [string range $text $start [expr {$next < 0 ? "end" : $next - 1}]]
@@ -76,16 +79,33 @@ if {$violations && [info exists ::env(ECO_LOG)]} {
                 $entry match x0 y0 x1 y1 layer_name]} {
             error "eco: unread violation in $build/${prefix}_drc.rpt: $entry"
         }
-        if {[string match "*inst:*" $sources] && [string match "*net:*" $sources]} {
-            lappend more [format "%s %.4f %.4f %.4f %.4f" $layer_name \
-                [expr {$x0 - 0.1}] [expr {$y0 - 0.1}] [expr {$x1 + 0.1}] [expr {$y1 + 0.1}]]
+        set strip {}
+        if {[regexp {inst:(\S+)} $sources match inst_name] && [string match "*net:*" $sources]} {
+            set inst [$block findInst $inst_name]
+            if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lassign [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$v / double($dbu)}}] \
+                    mx0 my0 mx1 my1
+                if {abs($x0 - $mx1) < 0.002} {
+                    set strip [list [expr {$mx1 - 0.05}] $my0 $x1 $my1]
+                } elseif {abs($x1 - $mx0) < 0.002} {
+                    set strip [list $x0 $my0 [expr {$mx0 + 0.05}] $my1]
+                } elseif {abs($y0 - $my1) < 0.002} {
+                    set strip [list $mx0 [expr {$my1 - 0.05}] $mx1 $y1]
+                } elseif {abs($y1 - $my0) < 0.002} {
+                    set strip [list $mx0 $y0 $mx1 [expr {$my0 + 0.05}]]
+                }
+            }
+        }
+        if {[llength $strip]} {
+            lappend more [format "%s %.4f %.4f %.4f %.4f" $layer_name {*}$strip]
         } else {
             incr other
         }
     }
     if {!$other && [llength $more]} {
         set previous [expr {[file exists $blocks_file] ? [read_names $blocks_file] : {}}]
-        write_names $blocks_file [concat $previous $more]
+        write_names $blocks_file [lsort -unique [concat $previous $more]]
         puts "eco: restart with [llength $more] more routing blockages: $more"
         error "eco: restart"
     }
