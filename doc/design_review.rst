@@ -442,10 +442,11 @@ database (``eco/release-1.1``). The change's design review gave E1 to E7.
        keeps ports, pins, pin order, outline and placement; its exceptions
        are the dead cells, by name, which the edit stage writes.
      - sign-off frozen, goal ``cells_moved`` at most 0
-     - passes in the development sign-off of build ``cfr_engine_eco19``
-       (``2026-12-26-eco-routed-repair``): frozen 6 of 6, cells_moved 0,
-       cells_added 842 of 1,100, cells_removed 424 of 700; not yet from
-       ``make signoff``. The exceptions no longer name fill and decap, which
+     - passes in ``make signoff`` of run ``2026-12-26-eco-make`` (a clone
+       resumed after two flow fixes, not a release run): frozen 6 of 6,
+       cells_moved 0, cells_added 839 of 1,100, cells_removed 424 of 700;
+       also in the development build ``cfr_engine_eco19``
+       (``2026-12-26-eco-routed-repair``). The exceptions no longer name fill and decap, which
        sign-off does not count as changes (an unused exception failed it in
        build ``cfr_engine_eco12``)
    * - E2
@@ -459,10 +460,10 @@ database (``eco/release-1.1``). The change's design review gave E1 to E7.
        stage stops when a clock pin is over 55 ps at TT after its last route.
      - ``drops`` in ``test=reset_cfr,reset_ring,reset_sweep,drops``, run in
        gate simulation on the ECO's netlist; sign-off clocks
-     - passes in the development sign-off of build ``cfr_engine_eco19``:
-       gate simulation 24 of 24 on the ECO's netlist, clocks 16 of 16,
-       clock-pin slew 47.0 ps at TT after the last route; not yet from
-       ``make signoff``
+     - passes in ``make signoff`` of run ``2026-12-26-eco-make`` (not a
+       release run): gate simulation 24 of 24 on the ECO's netlist, clocks
+       16 of 16, clock-pin slew 46.6 ps at TT after the last route; also in
+       the development build ``cfr_engine_eco19`` (47.0 ps)
    * - E3
      - ``scripts/stage_balance.tcl`` fails on a register of a staged unit that
        no stage names.
@@ -472,9 +473,10 @@ database (``eco/release-1.1``). The change's design review gave E1 to E7.
        unit. ``make signoff`` runs the patched tree's stage-balance script on
        the ECO's final database.
      - ``stage_balance`` of ``make eco-signoff``
-     - passes on the development build ``cfr_engine_eco19``: spread 128.2 ps
-       over 22 logic stages (38.8 to 167.0 ps); not yet from ``make
-       signoff``. It failed on build ``cfr_engine_eco18`` (146.9 ps): a start
+     - passes in ``make signoff`` of run ``2026-12-26-eco-make`` (not a
+       release run): spread 125.2 ps over 22 logic stages (42.0 to
+       167.2 ps); 128.2 ps on the development build ``cfr_engine_eco19``. It
+       failed on build ``cfr_engine_eco18`` (146.9 ps): a start
        path of ``pulse_product`` fell from +84.3 to +19.4 ps when a net that
        only crossed a new cell was made again and came back on low layers;
        such nets now keep their old guides (``2026-12-26-eco-routed-repair``)
@@ -489,7 +491,8 @@ database (``eco/release-1.1``). The change's design review gave E1 to E7.
        dropped behind a pending one, a READ refused during ``rst_cfr_n``, each
        followed by exact reads
      - passes on the patched RTL (bench) and in sign-off's gate simulation
-       of the development builds ``cfr_engine_eco18`` and ``eco19`` (24 of 24)
+       of run ``2026-12-26-eco-make`` and of the development builds
+       ``cfr_engine_eco18`` and ``eco19`` (24 of 24)
    * - E5
      - Wrap from 0xFFFFFFFF to 0.
      - moderate
@@ -523,9 +526,9 @@ database (``eco/release-1.1``). The change's design review gave E1 to E7.
      - frozen figure ``nets_rerouted`` (at most 2,700, derived from the
        patch's synthesis); ``scripts/hold_margin`` on the ECO's final
        database
-     - open: on the development build ``cfr_engine_eco19``
-       ``scripts/hold_margin`` passes (+8.4 ps at FF) and sign-off reads
-       nets_rerouted 2,681 (bound 2,700);
-       build ``cfr_engine_eco18`` gave nets_rerouted 2,694 in sign-off and
-       +5.9 ps in ``hold_margin`` (``2026-12-26-eco-routed-repair``); not
-       yet from ``make signoff``
+     - passes in ``make signoff`` of run ``2026-12-26-eco-make`` (not a
+       release run): nets_rerouted 2,681 (bound 2,700), ``hold_margin``
+       +7.1 ps at FF; open until a release run. The development build
+       ``cfr_engine_eco19`` gave 2,681 and +8.4 ps, build
+       ``cfr_engine_eco18`` 2,694 and +5.9 ps, a miss
+       (``2026-12-26-eco-routed-repair``)

@@ -121,10 +121,18 @@ writes. ``flow/eco_functional.tcl`` works on release 1.0.1's
     windows, seen on a net that was not routed again), the stage writes that
     pin's net to ``eco_route_extra.txt`` and make runs the stage again from
     the repaired database, with that net's wires destroyed too (the design
-    cannot be edited once the detailed router has read it: that crashed it);
-    make gives up after six attempts;
-11. fills the rows again, extracts, and stops on a router violation or a
-    clock pin over 55 ps at TT.
+    cannot be edited once the detailed router has read it: that crashed it).
+    Where the router ends with a wire too close to a macro's edge (a via's
+    M2 enclosure 15 nm off an SRAM's east edge stayed through 40
+    iterations in run ``2026-12-26-eco-make``), the stage writes a routing
+    blockage along that edge, from 0.05 um inside the macro to the
+    violation's far side on its layer, to ``eco_route_blocks.txt``, and make
+    runs the stage again with the blockage in place; the blockages are
+    removed before the database is written. A blockage over the spot alone
+    moved the violation 0.17 um along the edge. make gives up after six
+    attempts;
+11. fills the rows again, extracts, and stops on any other router violation
+    or a clock pin over 55 ps at TT.
 
 ``flow/eco_fix.tcl`` writes ``eco_fixed.odb``:
 
@@ -149,7 +157,8 @@ writes. ``flow/eco_functional.tcl`` works on release 1.0.1's
 ``flow/eco_route.tcl`` (round 2) writes ``5_3_eco.odb``:
 
 13. routes those nets and the nets whose wires cross the cells of step 12, as
-    in steps 10 and 11 (with ``eco_route2_extra.txt``).
+    in steps 10 and 11 (with ``eco_route2_extra.txt`` and
+    ``eco_route2_blocks.txt``).
 
 Frozen figures
 --------------

@@ -77,19 +77,23 @@ the new cells with every start cell locked, hangs the new flops on ungated
 `clk_cfr` leaves and stitches them into the scan chains; repairs with new
 cells alone on release 1.0.1's parasitics for every unchanged net; routes the
 changed nets and the nets that cross new cells (the route stage starts again
-with the net of any pin on which the router stops with DRT-1231); repairs the
+with the net of any pin on which the router stops with DRT-1231, or with a
+routing blockage along a macro's edge where the router leaves a wire too close
+to it); repairs the
 routed layout on its extraction with new cells alone; routes the nets of
 those cells; and fills again. `signoff/cfr_engine_eco.toml` is its sign-off
 configuration, with a `[frozen]` table and bounds on the frozen figures
 derived from the patch's synthesis. `make signoff` now builds and judges
 both releases.
 
-Where release 1.1 stands (figures from the development runs of
-`runs/2026-12-26-eco-routed-repair`, each stage started by hand on a copy of
-the release 1.0.1 database of run `2026-12-25-release-1.0.1`; build
-`cfr_engine_eco19` ran the ECO scripts of the landing commit from its repair
-stage on, on the edits of commit a833902, which it keeps; none of these
-figures comes from `make signoff`, and no release run of 1.1 has been made):
+Where release 1.1 stands (figures from run `runs/2026-12-26-eco-make`, the
+first `make signoff` of both releases: a fresh clone of commit dab1842 with an
+empty build folder and home directory built release 1.0.1 and stopped the ECO
+at a missing make rule; the same clone then took commits c7f93c1 to 96fd130,
+ran its first ECO route stage by hand once with the blockage of the attempt
+before, and ran `make eco-final` and `make signoff SIGNOFF_ARGS=--record`.
+So it is not a release run: no fresh clone of one commit has yet run
+`make signoff` to the end):
 
 | Item | State |
 |---|---|
@@ -98,12 +102,11 @@ figures comes from `make signoff`, and no release run of 1.1 has been made):
 | Mutant survivor in the new logic | `u_busy_count.nibble_full[5]` stuck at 0 shows only past 2^24 events, which no bench run reaches; not answered by a test |
 | Patched synthesis and cones | 705 cone cells copied and 34 start nets reused (48 patched nets of them through a new buffer), 67 new registers, 32 changed registers (`u_regs.cfr_rdata`); 424 dead cells removed |
 | Placement | no start cell moves |
-| Routing (build `cfr_engine_eco19`) | clean in both routes (2,195 nets after one DRT-1231 restart, then 73); the nets that only cross new cells keep their old guides |
-| Timing of that build (route stage's own report) | setup +28.3 ps at SS, hold +8.4 ps at FF, clock-pin slew 47.0 ps at TT, no pin over a slew or load limit |
-| Project scripts on that build | all eight pass: `hold_margin` +8.4 ps at FF, `stage_balance` spread 128.2 ps (limit 136), `sram_margin` +171.5/+18.4 ps (estimate) |
-| Sign-off of that build | 29 passed, record failed (a development run without `--record`): setup +28.3 ps at SS, hold +8.4 ps at FF, clock-pin slew 47.0 ps at TT, cells_added 842 of 1,100, cells_removed 424 of 700, cells_moved 0, nets_rerouted 2,681 of 2,700, IR drop 2.14% and power 39.0 mW (estimates) |
-| Earlier build `cfr_engine_eco18` | sign-off 29 passed, record failed (no `--record`), nets_rerouted 2,694 of 2,700; `hold_margin` (+5.9 ps) and `stage_balance` (146.9 ps) failed: nets made again came back on low layers |
-| Release run from a fresh clone | not run |
+| Routing | clean in both routes: the first after a DRT-1231 restart and a restart with a routing blockage along an SRAM's east edge (2,194 nets), the second with 64 nets |
+| `make signoff`, both releases | SIGNOFF PASS on both configurations (release 1.0.1: 28 passed; release 1.1: 29 passed, record not compared since the run wrote it) and every project script passes on both |
+| Release 1.1's figures | setup +42.0 ps at SS, hold +7.1 ps at FF (both modes), clock-pin slew 46.6 ps at TT, stage balance 125.2 ps (limit 136), SLVT 12.58%, `sram_margin` +202.2/+17.1 ps, IR drop 2.14% and power 39.0 mW (estimates), cells_added 839 of 1,100, cells_removed 424 of 700, cells_moved 0, nets_rerouted 2,681 of 2,700 |
+| Development builds before it | `runs/2026-12-26-eco-routed-repair` (builds `cfr_engine_eco12` to `eco19`, stages started by hand) |
+| Release run from a fresh clone | not run to the end |
 
 CI runs release 1.1's design and bench checks on the patched tree.
 
@@ -120,10 +123,18 @@ to the output registers is judged.
 Open:
 
 * Release 1.1 (the drop counters, with the change's review cases E1 to
-  E7): the ECO routes clean and its development build `cfr_engine_eco19`
-  passes every project script (see "Release 1.1" above), but no release run
-  has been made, so nothing of release 1.1 is signed off. `nets_rerouted` is
-  2,681 there, 19 under its bound of 2,700.
+  E7): `make signoff` passed on both configurations in run
+  `2026-12-26-eco-make`, with every project script, but that run was
+  resumed in its clone after two fixes to the flow, so it is not a release
+  run, and nothing of release 1.1 is signed off. The release run (a fresh
+  clone of one commit, `make signoff SIGNOFF_ARGS=--record`,
+  `signoff run --release` on the ECO's configuration, `make views`) takes
+  about 4 h and has not been made. `nets_rerouted` is 2,681 there, 19 under
+  its bound of 2,700.
+* The ECO's route stage starts again only on DRT-1231 and on a wire left too
+  close to a macro's edge (a blockage along that edge). Any other violation
+  that the router leaves after its last iteration stops the stage, and make
+  with it.
 * Review case D2: cycles 19 and 26 are spare copy stages. Removing them needs
   a longer error path, so that the error crosses the strip into each generator
   at cycle 19, and a recut of the error unit. Not made.
