@@ -418,9 +418,23 @@ $(ECO_BUILD)/final_image.inputs: $(COMMON) flow/final_image.tcl $(ECO_BUILD)/6_f
 $(ECO_BUILD)/6_final.png: $(ECO_BUILD)/final_image.inputs
 	$(call run_stage,eco-final-image,env BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 8 flow/final_image.tcl,$(ECO_LOGS))
 
+# The project's commit and state for the tables that the patched tree's scripts write
+# The tree is no git checkout, so make writes them where the tree's build_origin reads them
+# (eco/release-1.1/40-origin.patch), after the tree is laid and before any of its scripts runs.
+.PHONY: eco-origin
+eco-origin: $(ECO_SRC)/design.json
+	@commit=$$(git rev-parse --short=7 HEAD 2>/dev/null) || commit="unknown (not a git checkout)"; \
+	if git rev-parse HEAD > /dev/null 2>&1; then \
+		changes=$$(git status --porcelain --untracked-files=no -- . ':!runs' 2>/dev/null) || commit="$$commit (its state could not be read)"; \
+		[ -z "$$changes" ] || commit="$$commit with uncommitted changes"; \
+	fi; \
+	echo "$$commit" > $(ECO_SRC)/flow/origin.txt; \
+	echo "eco-origin: commit $$commit"
+$(ECO_BUILD)/6_final_stages.csv: | eco-origin
+
 # Sign-off of release 1.1, with every project script on the ECO's database
 # Scripts that read the stage list or the RTL run from the patched tree.
-eco-signoff: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.png
+eco-signoff: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.png eco-origin
 	@failed=0; \
 	mkdir -p $(ECO_LOGS); \
 	rm -f $(ECO_BUILD)/signoff_summary.txt; \
