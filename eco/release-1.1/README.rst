@@ -37,6 +37,14 @@ start at the project's root.
      - ``tb/cfr_engine_tb.sv``, ``design.json``
      - the case folder from ``+cases=``, counter read-backs, the new cases in
        the bench runs
+   * - ``40-origin.patch``
+     - ``flow/common.tcl`` (the tree's copy, which only the tree's scripts
+       read)
+     - ``build_origin`` reads the project's commit and state from the tree's
+       ``flow/origin.txt``, which ``make eco-origin`` writes after the tree
+       is laid, since the tree is no git checkout (the stage table of run
+       ``2026-12-26-eco-make`` said ``commit unknown``, and ``make views``
+       failed on it)
 
 ``changed_registers.txt`` names the registers of release 1.0.1 whose next
 state the patch changes (the read data register ``u_regs.cfr_rdata``). The new

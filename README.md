@@ -61,8 +61,8 @@ revision field of INFO (bits 23:16, 1). The interface specification and the
 specification describe both releases and mark what 1.1 adds. Release 1.0.1's
 RTL, bench, model, cases, constraints and flow scripts are unchanged, so
 `make` still rebuilds its database as before. Release 1.1's changes are
-patches in `eco/release-1.1/` (RTL, model and cases, bench, and the stage
-list), which `scripts/eco_tree` applies to a copy of the sources in
+patches in `eco/release-1.1/` (RTL, model and cases, bench, the stage
+list, and the tree's own record of the commit it comes from), which `scripts/eco_tree` applies to a copy of the sources in
 `build/cfr_engine_eco/src`. The model and bench changes were written from the
 interface specification, not by the author of the RTL change.
 
