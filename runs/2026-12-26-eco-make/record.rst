@@ -239,3 +239,70 @@ Release 1.1's figures in this run, against release 1.0.1 (run
 
 The routing of the changed nets gave the same ``nets_rerouted`` as build
 ``cfr_engine_eco19`` (2,681), from a start database with one cell fewer.
+
+7. ``signoff run signoff/cfr_engine_eco.toml -D build=build/cfr_engine_eco
+   -D start=build/cfr_engine -j 8 --release`` in the same clone (17 min),
+   which compares the lock and the record::
+
+       PASS  lock         1 of 1 items passed, 0 s
+       PASS  frozen       6 of 6 items passed, 200 s
+       PASS  equiv        6 of 6 items passed, 214 s
+       PASS  clocks       16 of 16 items passed, 376 s
+       PASS  gatesim      24 of 24 items passed, 925 s
+       PASS  mutants      2 of 2 items passed, 1006 s
+       PASS  goals        13 of 13 items passed, 0 s
+       PASS  record       19 of 19 items passed, 0 s
+       SIGNOFF PASS cfr_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+8. ``make views RUN=2026-12-26-eco-make`` at commit 96fd130 wrote every
+   view and then failed its read-back::
+
+       check_views: 198 cloned registers over 6 generators
+       FAIL  cfr_engine_stages.csv does not say that it comes from the final database, nor its commit and run
+       check_views: FAIL, 1 problems
+
+   The release 1.1 stage table is written by the patched tree's
+   stage-balance script, which runs in the tree, and the tree is no git
+   checkout, so the table said ``commit unknown (not a git checkout)``. (The
+   development build ``cfr_engine_eco19`` failed in the same way, which its
+   record put down to the missing run name.) Commit c47286e: ``make
+   eco-origin`` writes the project's commit and state into the tree, and the
+   tree's ``build_origin`` reads them (``eco/release-1.1/40-origin.patch``).
+   The clone took commit 2cf242c, the table was removed, and ``make views
+   RUN=2026-12-26-eco-make`` ran again; make laid the tree again (its
+   patches had changed) and left the synthesis and every ECO stage as they
+   were.
+
+   It passed (7 min)::
+
+       eco-origin: commit 2cf242c
+       stage_balance: PASS
+       views: SS without input drivers, setup WNS 42.0 ps, hold WNS 19.1 ps
+       views: FF without input drivers, setup WNS 275.1 ps, hold WNS 3.9 ps
+       check_views: stage table with 26 stages, commit 2cf242c, run 2026-12-26-eco-make
+       check_views: PASS
+       ring_hold: FF, ring_out to ring_in with no wire and no skew: hold slack 198.2 ps at second/ring_in_data[0], setup slack 7753.1 ps at second/ring_in_data[5]
+       ring_hold: SS, ring_out to ring_in with no wire and no skew: hold slack 336.7 ps at second/ring_in_data[4], setup slack 7556.9 ps at second/ring_in_data[5]
+       ring_hold: PASS
+
+   As in release 1.0.1 (+3.8 ps), the FF view without input drivers reads
+   hold +3.9 ps, below sign-off's +7.1 ps, because sign-off drives every
+   input through a BUFx4.
+
+What this run does not show
+---------------------------
+
+* It is not a release run. Release 1.0.1 was built at commit dab1842, the
+  ECO at commit 96fd130 (with its first route stage started once by hand),
+  the views at commit 2cf242c, all in one clone; the flow's stages for
+  release 1.0.1 are the same at each of these commits. A fresh clone of one
+  commit running ``make signoff SIGNOFF_ARGS=--record`` to the end, then
+  ``--release`` and ``make views``, has not been made.
+* In a make run from an empty build folder the first route stage would take
+  three attempts (the DRT-1231 restart, the blockage restart, the clean
+  route), about 20 minutes each.
+* The two fixes to the route stage were each tried once, on this database.
+  Any router violation other than a wire at a macro's edge still stops the
+  stage.
+* Power, IR drop and every SRAM figure are estimates (typical-only SRAM
+  views).

@@ -91,7 +91,8 @@ first `make signoff` of both releases: a fresh clone of commit dab1842 with an
 empty build folder and home directory built release 1.0.1 and stopped the ECO
 at a missing make rule; the same clone then took commits c7f93c1 to 96fd130,
 ran its first ECO route stage by hand once with the blockage of the attempt
-before, and ran `make eco-final` and `make signoff SIGNOFF_ARGS=--record`.
+before, and ran `make eco-final` and `make signoff SIGNOFF_ARGS=--record`, then
+`signoff run --release` and, at commit 2cf242c, `make views`.
 So it is not a release run: no fresh clone of one commit has yet run
 `make signoff` to the end):
 
@@ -105,6 +106,7 @@ So it is not a release run: no fresh clone of one commit has yet run
 | Routing | clean in both routes: the first after a DRT-1231 restart and a restart with a routing blockage along an SRAM's east edge (2,194 nets), the second with 64 nets |
 | `make signoff`, both releases | SIGNOFF PASS on both configurations (release 1.0.1: 28 passed; release 1.1: 29 passed, record not compared since the run wrote it) and every project script passes on both |
 | Release 1.1's figures | setup +42.0 ps at SS, hold +7.1 ps at FF (both modes), clock-pin slew 46.6 ps at TT, stage balance 125.2 ps (limit 136), SLVT 12.58%, `sram_margin` +202.2/+17.1 ps, IR drop 2.14% and power 39.0 mW (estimates), cells_added 839 of 1,100, cells_removed 424 of 700, cells_moved 0, nets_rerouted 2,681 of 2,700 |
+| `signoff run --release` and `make views` in that clone | `--release` on the ECO's configuration: SIGNOFF PASS, 30 passed (lock and record included); `make views` passed its read-back (`check_views`, `ring_hold`) after the stage table's commit fix (commit c47286e) |
 | Development builds before it | `runs/2026-12-26-eco-routed-repair` (builds `cfr_engine_eco12` to `eco19`, stages started by hand) |
 | Release run from a fresh clone | not run to the end |
 
@@ -218,9 +220,9 @@ constraints. It also lays out release 1.1's patched tree and runs the sign-off
 tool's design and bench checks on it (`make ci-eco-bench`), and checks with
 `make -n` that the plans of `make signoff` and `make views` have a rule for
 every file they read (`make ci-make-plan`). On a clean clone
-of commit a833902 with an empty home directory it passed in 779 s
-(13.0 min), beside an ECO routing run (955 s on commit ac1c5be, also beside
-one).
+of commit 2cf242c with an empty home directory it passed in 926 s
+(15.4 min), beside a sign-off run (779 s on commit a833902, beside an ECO
+routing run).
 
 Other targets:
 
