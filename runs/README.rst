@@ -219,7 +219,7 @@ is 5:1 at 54% starting utilization. Each run's record is in its folder.
      - 7,984.2
      - 322.65 x 64.53
    * - ``2026-12-26-eco-make`` (release 1.1)
-     - dab1842 for release 1.0.1, then c7f93c1 to 96fd130 in the same clone (first route stage started once by hand), views at 2cf242c
+     - dab1842 for release 1.0.1, then c7f93c1 to 96fd130 in the same clone (first route stage started twice by hand), views at 2cf242c
      - ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS on both configurations, every project script passes on both (stage balance 125.2 ps, ``hold_margin`` +7.1 ps); nets_rerouted 2,681 of 2,700; ``--release`` on the ECO's configuration passed (30); ``make views`` passed at 2cf242c; not a release run
      - +42.0
      - 0

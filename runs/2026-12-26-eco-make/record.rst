@@ -293,7 +293,8 @@ What this run does not show
 ---------------------------
 
 * It is not a release run. Release 1.0.1 was built at commit dab1842, the
-  ECO at commit 96fd130 (with its first route stage started once by hand),
+  ECO at commits fd13f1f and 96fd130 (with its first route stage started
+  twice by hand),
   the views at commit 2cf242c, all in one clone; the flow's stages for
   release 1.0.1 are the same at each of these commits. A fresh clone of one
   commit running ``make signoff SIGNOFF_ARGS=--record`` to the end, then

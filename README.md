@@ -90,8 +90,8 @@ Where release 1.1 stands (figures from run `runs/2026-12-26-eco-make`, the
 first `make signoff` of both releases: a fresh clone of commit dab1842 with an
 empty build folder and home directory built release 1.0.1 and stopped the ECO
 at a missing make rule; the same clone then took commits c7f93c1 to 96fd130,
-ran its first ECO route stage by hand once with the blockage of the attempt
-before, and ran `make eco-final` and `make signoff SIGNOFF_ARGS=--record`, then
+ran its first ECO route stage by hand twice, each time with the blockage
+that the attempt before called for, and ran `make eco-final` and `make signoff SIGNOFF_ARGS=--record`, then
 `signoff run --release` and, at commit 2cf242c, `make views`.
 So it is not a release run: no fresh clone of one commit has yet run
 `make signoff` to the end):
