@@ -473,13 +473,16 @@ at commit 3f9db00 alone. E3 to E6 hold for the new layout too.
      - ``scripts/stage_balance.tcl`` fails on a register of a staged unit that
        no stage names.
      - serious
-     - The patch names ``u_sched.peak_protected`` in the schedule stage
+     - The stage list names ``u_sched.peak_protected`` in the schedule stage
        (cycle 17); the counters sit in ``cfr_regs``, which is not a staged
-       unit. ``make signoff`` runs the patched tree's stage-balance script on
-       the ECO's final database.
-     - ``stage_balance`` of ``make eco-signoff``
-     - passes in ``make signoff`` of run ``2026-12-26-eco-make`` (not a
-       release run): spread 125.2 ps over 22 logic stages (42.0 to
+       unit. ``make signoff`` runs the stage-balance script on the final
+       database (at commit 3f9db00, on the ECO's final database).
+     - ``stage_balance`` of ``make signoff``
+     - passes in the release run ``2026-12-27-release-1.1``: spread
+       111.0 ps over 22 logic stages (45.1 to 156.1 ps) in the first clone,
+       110.2 ps in the second. On the ECO at commit 3f9db00 it passed in
+       ``make signoff`` of run ``2026-12-26-eco-make`` (not a release run):
+       spread 125.2 ps over 22 logic stages (42.0 to
        167.2 ps); 128.2 ps on the development build ``cfr_engine_eco19``. It
        failed on build ``cfr_engine_eco18`` (146.9 ps): a start
        path of ``pulse_product`` fell from +84.3 to +19.4 ps when a net that
@@ -495,8 +498,10 @@ at commit 3f9db00 alone. E3 to E6 hold for the new layout too.
        ring reset released at each of 15 cycles around a counter READ, a READ
        dropped behind a pending one, a READ refused during ``rst_cfr_n``, each
        followed by exact reads
-     - passes on the patched RTL (bench) and in sign-off's gate simulation
-       of run ``2026-12-26-eco-make`` and of the development builds
+     - passes on the release 1.1 RTL (bench) and in sign-off's gate
+       simulation of the release run ``2026-12-27-release-1.1`` (24 of 24,
+       both clones and at ``--release``); on the ECO at commit 3f9db00, in
+       run ``2026-12-26-eco-make`` and the development builds
        ``cfr_engine_eco18`` and ``eco19`` (24 of 24)
    * - E5
      - Wrap from 0xFFFFFFFF to 0.
@@ -572,6 +577,6 @@ A reading of release 1.1's RTL against the interface specification gave H1.
      - ``drop_status`` fails on release 1.0.1's mechanism (41 ring bytes
        with bit 3 at 0) and passes on release 1.1's RTL (bench); the unit
        bench fails with a drop lost in the request's cycle and passes on the
-       RTL; sign-off's crossings and gate simulation (24 of 24) pass on the
-       release 1.1 candidate (``2026-12-26-layout-clock-leaves``, not a
-       release run)
+       RTL; sign-off's crossings (8 of 8) and gate simulation (24 of 24)
+       pass in the release run ``2026-12-27-release-1.1``, in both clones
+       and at ``--release``

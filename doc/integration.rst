@@ -31,7 +31,8 @@ shape in um from the die's south edge. A bus is given as one row when its bits
 follow each other on one edge and layer, with the position of every bit from
 the first bit named to the last, or the first, the last and the pitch when
 the pitch is even. The table is written by ``scripts/pin_table`` from the
-routed database of run 2026-12-25-release-1.0.1.
+routed database of run 2026-12-27-release-1.1 (release 1.1). Release 1.0.1's
+pins are the same.
 
 .. include:: pins.rst
 
@@ -132,9 +133,9 @@ clock trees and the scan chains are placed anew.
      - regenerate every view from the release 1.1 database (``make views``);
        release 1.0.1's views build at its own commit
 
-The tables and figures below come from release 1.0.1's release run. Release
-1.1's release run has not been made yet, so its own figures are not given
-here. The pins and port budgets are the same in both.
+The tables and figures below come from release 1.1's release run,
+2026-12-27-release-1.1, unless they name another run. The pins and port
+budgets are the same in both releases.
 
 Latency
 -------
@@ -149,14 +150,14 @@ Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6
 hold the ``clk_cfr`` flops and chain 7 the ``ring_clk`` flops. Hold
 ``scan_en`` at 0 in functional mode and at 1 to shift. The table is written by
 ``scripts/scan_table`` from the scan chain list of the build of run
-2026-12-25-release-1.0.1.
+2026-12-27-release-1.1.
 
 .. include:: scan_chains.rst
 
 Power and IR drop
 -----------------
 
-The figures below are those of run 2026-12-25-release-1.0.1. Power is taken
+The figures below are those of run 2026-12-27-release-1.1. Power is taken
 at TT in the functional mode over the testbench's sustained workload, with
 both clocks at their sign-off periods. Its activity comes from a simulation
 without cell delays, so glitch power is left out. IR drop is the block's own static drop
@@ -168,13 +169,13 @@ at 0.7 V, with ideal supplies at its 15 VDD and 15 VSS pin shapes on M9.
    * - Figure
      - Value
    * - Power
-     - 38.9 mW, of which 27.9 mW in the SRAMs
+     - 39.1 mW, of which 27.9 mW in the SRAMs
    * - IR drop on VDD, worst
      - 15.0 mV (2.14%)
    * - IR drop on VSS, worst
      - 14.6 mV (2.09%)
    * - IR drop on VDD and VSS, average
-     - 0.95 mV and 0.74 mV
+     - 0.97 mV and 0.75 mV
 
 The SoC's limit on static IR drop is 3% per rail (21 mV). The drop of the top
 grid up to the block's M9 pins and the block's own drop add, so the limit is
@@ -266,7 +267,7 @@ and hide hold misses at your top.
 The views carry neither the block's 5% timing derates nor its clock
 uncertainty, so apply your own at the top. ``scripts/view_margins`` shows
 this on the setup arcs of ``s_axis_tvalid`` in the SS view of run
-2026-12-25-release-1.0.1. Other arcs were not compared.
+2026-12-27-release-1.1. Other arcs were not compared.
 
 .. list-table::
    :header-rows: 1
@@ -275,22 +276,22 @@ this on the setup arcs of ``s_axis_tvalid`` in the SS view of run
      - Rise
      - Fall
    * - Liberty view
-     - -218.7 ps
-     - -211.0 ps
+     - -240.9 ps
+     - -235.3 ps
    * - Block, with derates and uncertainty, as signed off
-     - -169.5 ps
-     - -161.0 ps
-   * - Block, with the uncertainty only
      - -192.0 ps
-     - -184.3 ps
+     - -185.9 ps
+   * - Block, with the uncertainty only
+     - -213.9 ps
+     - -208.3 ps
    * - Block, with neither
-     - -219.0 ps
-     - -211.3 ps
+     - -240.9 ps
+     - -235.3 ps
 
 A hold arc in a view is the requirement at the pin itself. At your top the
 delay of the cell and wire that drive the pin is part of the data arrival, so
 it adds to the hold slack. The FF view timed without drivers reads a worst
-hold slack of +3.8 ps inside the block (run 2026-12-25-release-1.0.1). The
+hold slack of +6.3 ps inside the block (run 2026-12-27-release-1.1). The
 block's sign-off, with a BUFx4_ASAP7_75t_L driver on each input, passes it.
 
 Ring timing with the real drivers
@@ -309,15 +310,15 @@ same time, and times the second instance's ``ring_in_*`` pins.
      - Hold slack at ``ring_in_*``
      - Setup slack at ``ring_in_*``
    * - FF
-     - +196.9 ps (``ring_in_data[0]``)
-     - +7,759.4 ps
+     - +188.4 ps (``ring_in_data[3]``)
+     - +7,763.0 ps
    * - SS
-     - +333.7 ps (``ring_in_data[4]``)
-     - +7,576.8 ps
+     - +327.6 ps (``ring_in_data[3]``)
+     - +7,559.5 ps
 
 The hold slack is the skew of ``ring_clk`` that your top may allow between
 neighbouring instances, with the receiving instance's clock late. The wire
-between them adds to it. The table is from run 2026-12-25-release-1.0.1, and
+between them adds to it. The table is from run 2026-12-27-release-1.1, and
 the rest of this paragraph from the views of release 1.0, not measured
 again. Time the views with propagated clocks. With an ideal clock, OpenSTA
 takes each view's own clock tree delay (its
@@ -349,9 +350,9 @@ serves, the register that it copies, the span of the cells that it drives,
 and its worst setup slack at SS in the functional mode. The first line names
 the database, commit and run. The second says where the start registers sit
 and why. Since the recut each start register only enables its generator's
-error copies, so the placer puts it among them beside its slice, at x = 123
-to 281 um with at least 302.4 ps of setup slack in run
-2026-12-25-release-1.0.1. Before the recut they drove the generators' start
+error copies, so the placer puts it among them beside its slice, at x = 138
+to 225 um with at least 290.4 ps of setup slack in run
+2026-12-27-release-1.1. Before the recut they drove the generators' start
 logic from the scheduler and sat together at x = 85 to 115 um, with 48.3 ps
 at worst (run 2026-12-24-signoff-pass).
 

@@ -248,3 +248,13 @@ is 5:1 at 54% starting utilization. Each run's record is in its folder.
      - 0 router violations, drc passed (c67b4f1)
      - 7,988.6
      - 322.65 x 64.53
+   * - ``2026-12-27-release-1.1``
+     - 5934dc3 (release 1.1), two clean clones side by side, ``make signoff`` in each; ``signoff run --release`` and ``make views`` in the first
+     - SIGNOFF PASS in both, also at ``--release``; every project script and every view check passes (stage spread 111.0 ps)
+     - +45.1
+     - 0
+     - +16.6 SS, +10.0 FF
+     - 0 congested edges
+     - 0 router violations
+     - 7,988
+     - 322.65 x 64.53

@@ -9,25 +9,25 @@ constant latency. Its configuration comes over an 8-bit register ring on its
 own 125 MHz clock. The design is one flat level of about 50,000 placed cells
 plus eight SRAM macros on a 5:1 strip.
 
-![Routed layout](runs/2026-12-25-release-1.0.1/layout.png)
+![Routed layout](runs/2026-12-27-release-1.1/layout.png)
 
-**Status: release 1.0.1 is the signed-off release. Release 1.1, which adds
-the drop counters DROPS_BUSY and DROPS_PROTECTED and mends status bit 3, is
-now built by `make` as a new layout of the sources, and a candidate build of
-it passed every sign-off check but the record, and every project script. No
-release run of it has finished, so nothing of release 1.1 is signed off**
-(see "Release 1.1" below).
+**Status: release 1.1 (commit 5934dc3) is signed off.** It adds the drop
+counters DROPS_BUSY and DROPS_PROTECTED and mends status bit 3. Its release
+run, `runs/2026-12-27-release-1.1`, built it from two fresh clones with
+SIGNOFF PASS and every project script passing in both, then passed
+`signoff run --release` and `make views`. The figures below are from that run
+unless a row names another. Release 1.0.1 (15c5275) is the release before it.
 
 ## Releases
 
 | Release | Commit | State | What it is |
 |---|---|---|---|
-| 1.1 | not released | candidate passed (`runs/2026-12-26-layout-clock-leaves`); no release run finished | release 1.0.1's design with the drop counters DROPS_BUSY and DROPS_PROTECTED, the revision field of INFO and the mended status bit 3, laid out anew from its sources |
-| 1.0.1 | 15c5275 | signed off (`runs/2026-12-25-release-1.0.1`); in the field | release 1.0's RTL and outline with the clock-tree and hold fixes of review cases G1 to G5 |
+| 1.1 | 5934dc3 | signed off (`runs/2026-12-27-release-1.1`) | release 1.0.1's design with the drop counters DROPS_BUSY and DROPS_PROTECTED, the revision field of INFO and the mended status bit 3, laid out anew from its sources |
+| 1.0.1 | 15c5275 | signed off (`runs/2026-12-25-release-1.0.1`); superseded by 1.1 | release 1.0's RTL and outline with the clock-tree and hold fixes of review cases G1 to G5 |
 | 1.0 | b2e5959 | superseded | failed sign-off's clocks check by 1.2 ps on a second machine |
 
-`make` builds release 1.1's sources from commit 7e1bd05 on. Releases 1.0.1 and
-1.0 build with `make signoff` at their own commits.
+`make` builds release 1.1's sources. Releases 1.0.1 and 1.0 build with
+`make signoff` at their own commits.
 
 ### Release 1.1
 
@@ -77,19 +77,13 @@ The unit benches of the control path and the tracker now run in CI
 with a drop lost in the cycle that raises the request, a fault that no
 top-level case can place.
 
-Where release 1.1 stands (figures from the candidate, the second build of
-`runs/2026-12-26-layout-clock-leaves`: a working-tree copy at commit
-c67b4f1's sources whose stages up to the scan stage came from the first
-build, built at 8 threads but for the ECO stage at 6, so not a release run):
-
-| Item | State |
-|---|---|
-| Specification, interface, model | done; status bit 3's handshake and timing (Clocks and crossings; Timing of status bits) |
-| Bench | 12 of 12 runs pass, with the new case `drop_status`; coverage 100.0% lines, 99.8% branches; mutants 27 of 30 (90%) and 19 of 20 in control logic (95%); the unit benches pass in CI |
-| Sign-off of the candidate | 27 passed, among them routing, DRC, LVS, crossings, equivalence, slack, clocks, gate simulation (24 of 24) and goals; record failed, since `runs/signoff.csv` still holds release 1.0.1's figures (excepted endpoints 360 against 364); lock not applicable in that folder |
-| Project scripts on the candidate | all pass: `hold_margin` +10.0 ps, `stage_balance` 124.4 ps (33.0 to 157.4 ps), `sram_margin` +249.8/+20.3 ps, `port_skew`, `check_vt` 12.33%, `check_floorplan`, `scan_shift_sim`, `four_state_sim` |
-| Candidate's figures | setup +33.0 ps at SS (`func`), +327.1 ps (`shift`); hold +18.2 ps at SS, +12.4 ps at TT, +10.0 ps at FF; clock-pin slew 34.6 ps at TT; clock skew 46.0 ps; port-register skew 15.1 ps; 58,050 cells; power 39.1 mW and IR drop 2.14% (estimates) |
-| Release run from a fresh clone | started at commit c67b4f1 and stopped in its ECO stage, so that the candidate's sign-off could finish before this stop; not made |
+The release run (`runs/2026-12-27-release-1.1`) is the first run of these
+flow changes from a fresh clone and at 8 threads in every stage. Two clones
+of commit 5934dc3 ran side by side; both passed, and the table after the
+targets gives what moved between them. Against release 1.0.1 the run record
+has a table of every main figure. The candidate build of
+`runs/2026-12-26-layout-clock-leaves`, whose ECO stage ran at 6 threads,
+had passed every check but the record before it.
 
 ### Closed and open
 
@@ -99,33 +93,28 @@ first sign-off (milestone 2); the review of that sign-off (milestone 3, cases
 C1 to C8 and the recut's review D1 to D5); the hand-off and release 1.0
 (milestone 4); release 1.0.1 (G1 to G5); the interface's six rules that a
 reader had to guess (tap-word bits, a packet at bit 0's fall, a withdrawn
-write, unused addresses, the symbol index, the edges of bits 3, 5 and 6); and
-the mend of status bit 3 in the RTL, bench, model, documents and sign-off
-configuration (review case H1).
+write, unused addresses, the symbol index, the edges of bits 3, 5 and 6); the
+mend of status bit 3 in the RTL, bench, model, documents and sign-off
+configuration (review case H1); and release 1.1, signed off by its release
+run.
 
 Open:
 
-* Release 1.1's release run: a fresh clone of one commit, `make signoff
-  SIGNOFF_ARGS=--record`, then `signoff run --release` and `make views`.
-  About 2 h at 8 threads. Until it passes, nothing of release 1.1 is signed
-  off, the integration notes' tables (pins, scan chains, power, views) are
-  release 1.0.1's, and review cases E3, E4 and H1 rest on the candidate.
-* The clock-tree stage's buffer move and the ECO's hold pads were each tried
-  on one build (`runs/2026-12-26-layout-clock-leaves`). The ECO's setup repair stops short of its 45 ps aim on the
-  combine's correction stage (+31.4 ps by its own estimate), which the stage
-  spread still allows.
+* The clock-tree stage's buffer move and the ECO's hold pads have run on
+  three builds of one layout (the candidate and the release run's two
+  clones). In each the ECO's hold rounds 2 and 3 did not raise the worst
+  hold endpoint and the pads did. If no hold round runs, the first round's
+  extraction is the last step before the layout is written, which would drop
+  the router's patches. That case has not occurred and is not handled.
 * Review case D2: cycles 19 and 26 are spare copy stages. Removing them needs
   a longer error path, so that the error crosses the strip into each generator
   at cycle 19, and a recut of the error unit. Not made.
-* Release 1.1 has been laid out on this machine alone. Between two machines,
+* Release 1.1 has been laid out on this machine alone. Its two clones, side
+  by side, moved by 0.9 ps of setup at SS in `func`, 24.9 ps in `shift`,
+  0.12 ps of hold and 0.08 ps of clock-pin slew. Between two machines,
   release 1.0's worst clock pin moved by 2.9 ps (58.3 and 61.2 ps), so the
   flow keeps 5 ps under the clock-pin limit and `scripts/hold_margin` 6 ps of
-  hold over the uncertainty. Release 1.0.1's two clean runs moved by 0.14 ps
-  at most (`runs/2026-12-25-release-1.0.1`).
-* The ECO stage's hold rounds 2 and 3 did not move the worst endpoint on the
-  candidate; the pads did. If no hold round runs, the first round's
-  extraction is the last step before the layout is written, which would drop
-  the router's patches. That case has not occurred and is not handled.
+  hold over the uncertainty.
 * Of the eight random starts of the former reset runs, three remain: each
   multi-case bench run starts from random flops and SRAM words, and its later
   cases start from where the case before left off.
@@ -145,48 +134,51 @@ Open:
   uncertainty (`scripts/view_margins`). Power, IR drop and every path through
   an SRAM rest on the SRAMs' typical-only views and are estimates.
 
-## Targets and results of release 1.0.1
+## Targets and results of release 1.1
 
-Figures are from `runs/2026-12-25-release-1.0.1` (release 1.0.1, commit 15c5275,
-first clone) unless the source column says otherwise. Slack is at the worst of both modes unless a
-mode is named.
+Figures are from `runs/2026-12-27-release-1.1` (release 1.1, commit 5934dc3,
+first clone) unless the source column says otherwise. Slack is at the worst
+of both modes unless a mode is named. Release 1.0.1's figures are in its run
+record, `runs/2026-12-25-release-1.0.1`, and release 1.1's record sets the
+two side by side.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Setup, `func` | met at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | +44.8 ps at SS, +264.6 ps at FF | sign-off slack |
-| Setup, `shift` | met | +491.8 ps at SS, +654.1 ps at FF | sign-off slack |
-| Hold, `func` and `shift` | met at SS and FF, 8 ps uncertainty | +23.1 ps at SS, +14.0 ps at TT, +9.2 ps at FF (both modes) | sign-off slack |
-| Hold margin at FF (the project's, for the top's flat timing) | 6 ps over the uncertainty | +9.2 ps in `func`, +10.0 ps in `shift` | `scripts/hold_margin` |
-| SRAM pin margin | 10 ps over the uncertainty at SS (setup) and FF (hold) | +222.3 ps setup at SS, +19.9 ps hold at FF, worst over every pin class (estimate) | `scripts/sram_margin` |
+| Setup, `func` | met at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | +45.1 ps at SS, +263.5 ps at FF | sign-off slack |
+| Setup, `shift` | met | +320.3 ps at SS, +592.9 ps at FF | sign-off slack |
+| Hold, `func` and `shift` | met at SS and FF, 8 ps uncertainty | +16.6 ps at SS, +11.9 ps at TT, +10.0 ps at FF (both modes) | sign-off slack |
+| Hold margin at FF (the project's, for the top's flat timing) | 6 ps over the uncertainty | +10.1 ps in `func` and in `shift` | `scripts/hold_margin` |
+| SRAM pin margin | 10 ps over the uncertainty at SS (setup) and FF (hold) | +250.1 ps setup at SS, +20.1 ps hold at FF, worst over every pin class (estimate) | `scripts/sram_margin` |
 | Throughput | 1 sample per cycle | 1.000 | bench, `+test=workload` |
 | Latency | constant, at most 96 cycles, same in RTL and netlist | 90 in every bench run; the synthesized and final netlists pass the same bench | sign-off bench and gatesim |
 | Bit-exact against the reference model | every sample | every run passes | sign-off bench |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 caught (93%), 19 of 20 in control logic (95%), with every reset run in the bench | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 caught (90%), 19 of 20 in control logic (95%) | sign-off mutants |
 | Coverage | 90% lines and branches | 100.0% lines, 99.8% branches | sign-off coverage |
-| Size | about 50,000 placed cells | 57,563 cells after the ECO (52,744 at detailed placement), NUM_GEN = 6 | sign-off size |
-| SLVT share | at most 25% | 12.36% of the final cells | `scripts/check_vt` |
-| Outline | 5:1, 54% starting utilization, die 20,819 to 20,822 um² | 322.65 x 64.53 um, 20,820.6 um², 54.76% at the start | sign-off goals, `scripts/check_floorplan` |
-| Stage balance | spread at most 136 ps | 123.9 ps over 22 logic stages (44.8 to 168.7 ps), copy stages apart | `scripts/stage_balance.tcl` |
-| Pins | west and east edges only | as planned | `scripts/check_floorplan` |
+| Size | about 50,000 placed cells | 58,042 cells after the ECO (52,979 at detailed placement), NUM_GEN = 6 | sign-off size |
+| SLVT share | at most 25% | 12.28% of the final cells | `scripts/check_vt` |
+| Outline | 5:1, 54% starting utilization, die 20,819 to 20,822 um² | 322.65 x 64.53 um, 20,820.6 um², 54.95% at the start | sign-off goals, `scripts/check_floorplan` |
+| Stage balance | spread at most 136 ps | 111.0 ps over 22 logic stages (45.1 to 156.1 ps), copy stages apart | `scripts/stage_balance.tcl` |
+| Pins | west and east edges only | as planned, the same as release 1.0.1's | `scripts/check_floorplan`, `scripts/pin_table` |
 | Static IR drop | at most 3% per rail | VDD 15.0 mV (2.14%), VSS 14.6 mV (2.09%) (estimate) | sign-off ir |
-| Power | no target | 38.9 mW, of which 27.9 mW in the SRAMs (estimate) | sign-off power |
-| Clock insertion delay and skew | no target | `clk_cfr` 376 ps at SS and 228 ps at FF; skew 55.8 ps | sign-off clocks |
-| Port-register skew | within 30 ps of the mean at SS and FF | 12.8 ps worst (8.6 ps in release 1.0) | `scripts/port_skew`, sign-off clocks |
-| Clock-pin slew | at most 60 ps at TT | 46.2 ps worst (the flow holds 55 ps) | sign-off clocks |
+| Power | no target | 39.1 mW, of which 27.9 mW in the SRAMs (estimate) | sign-off power |
+| Clock insertion delay and skew | no target | `clk_cfr` 398 ps at SS and 241 ps at FF; skew 45.4 ps | sign-off clocks |
+| Port-register skew | within 30 ps of the mean at SS and FF | 15.1 ps worst | `scripts/port_skew`, sign-off clocks |
+| Clock-pin slew | at most 60 ps at TT | 35.5 ps worst (the flow holds 55 ps) | sign-off clocks |
 | Pin slew | Liberty's 320 ps | passes, electrical 13 of 13 | sign-off electrical |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in both clean runs (28 and 29 passed), and 29 at `--release` with the lock and record checks; every project script passes in both | `signoff run` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in both clean runs (28 passed), and 29 at `--release` with the lock and record checks; every project script passes in both | `signoff run` |
 
-The two clean runs of release 1.0.1 built the same database up to the ECO,
-which added 96 hold buffers in one and 91 in the other. The figures that
-moved between them:
+The two clean runs of release 1.1 built the same database up to detailed
+routing, whose wires differed slightly (0.16 ps on one reported path). Their
+ECO stages then parted: hold round 1 changed 280 cells in one and 274 in the
+other. The figures that moved between them:
 
 | Figure | First clone | Second clone | Moved by |
 |---|---|---|---|
-| Setup at SS, `func` / `shift` | +44.77 / +491.76 ps | +44.80 / +491.62 ps | 0.03 / 0.14 ps |
-| Hold at SS / FF | +23.10 / +9.25 ps | +23.10 / +9.17 ps | 0.00 / 0.08 ps |
-| Clock-pin slew at TT | 46.21 ps | 46.27 ps | 0.06 ps |
-| Stage balance | 123.9 ps | 123.9 ps | under 0.1 ps |
-| SRAM setup / hold margin | +222.3 / +19.9 ps | +222.3 / +19.8 ps | under 0.1 ps |
+| Setup at SS, `func` / `shift` | +45.06 / +320.3 ps | +45.92 / +345.2 ps | 0.87 / 24.9 ps |
+| Hold at SS / TT / FF | +16.60 / +11.92 / +10.05 ps | +16.48 / +11.88 / +10.02 ps | 0.12 ps at most |
+| Clock-pin slew at TT | 35.46 ps | 35.53 ps | 0.08 ps |
+| Stage balance | 111.0 ps | 110.2 ps | 0.8 ps |
+| SRAM setup / hold margin | +250.1 / +20.1 ps | +250.5 / +20.0 ps | under 0.5 ps |
 
 Both ran on one machine. Between two machines, release 1.0's worst clock pin
 moved by 2.9 ps (58.3 and 61.2 ps), so the flow keeps 5 ps under the clock-pin
