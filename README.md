@@ -198,8 +198,8 @@ power grid and placement, and holds the placed database to the floorplan
 targets, the stage balance and, with `signoff run --early`, to its
 constraints. It also checks with `make -n` that the plans of `make signoff`
 and `make views` have a rule for every file they read (`make ci-make-plan`).
-On a clean clone of commit ea35af1 with an empty home directory it passed in
-429 s (7.2 min) on an otherwise idle machine, and in 723 s on commit 6b7a299
+On a clean clone of commit 4083d9e with an empty home directory it passed in
+405 s (6.8 min) on an otherwise idle machine, and in 723 s on commit 6b7a299
 at low priority beside two layout runs.
 
 Other targets:
